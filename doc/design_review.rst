@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, each time by readers
+who had no part in it and who worked concrete cases through it. The table
+keeps every finding with its failing case, its severity, the fix now in the
+specification and the test or run that covers it. A cover marked *open* has
+not been run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The bank channels could not carry the bin buses out of the macro
+       column: a 60 um channel gives about 213 tracks eastward, and channel B
+       needed 232 (374 with BIST buses).
+     - serious
+     - The pair select sits in the channel after the read registers, so one
+       read bus, one write bus and one address group leave each channel.
+       BIST data is generated beside each macro, u_dline moved to the south
+       edge, the ``fe_`` pins cross u_bank2 on Metal5, and channels are
+       about 80 um with no Metal5 strap over them.
+     - global-route overflow and congestion of the first floorplan run
+       (*open*)
+   * - 2
+     - ``core_rst_n`` falling 2 ns before an hclk edge let command writes in
+       the next two to three hclk cycles get OKAY, and the command was lost
+       or ran after the reset.
+     - serious
+     - A command write is held until the core domain answers, and ends with
+       ERROR and no effect if the core is or goes into reset first.
+     - bench run ``ahb_errors`` (core reset in each hclk cycle of a command
+       write)
+   * - 3
+     - With ``hresetn`` through a two-stage synchronizer, a write in the
+       first hclk cycle after the release completed with OKAY and was
+       dropped.
+     - serious
+     - ``hresetn`` resets the hclk domain directly, with its release timed
+       against hclk. Only the core domain's copy is synchronized.
+     - bench run ``reset_host`` (write and read-back in the first hclk cycle
+       after the release); recovery and removal in sign-off timing (*open*)
+   * - 4
+     - In bist mode the unit clock gates were closed, so the read registers
+       held their last value and March C- failed at its first r1 on a good
+       macro.
+     - serious
+     - Every clock gate's test enable includes ``bist_mode``, and each
+       macro's functional clock, BIST clock and capture register share one
+       gated net.
+     - bench run ``bist``; a planted stuck bit in one macro's read data
+       must fail it (*open*)
+   * - 5
+     - A search started in the first cycle after a core reset read delay-line
+       words that had not been written.
+     - serious
+     - The first bin update waits until 256 decimated samples of the new
+       stream have been written.
+     - bench run ``search_after_reset``
+   * - 6
+     - One strong cell seen at both timing candidates took ranks 1 and 2 of
+       the best four.
+     - serious
+     - The sorter keeps one entry per hypothesis and replaces it when the
+       same hypothesis scores higher elsewhere.
+     - bench run ``workload`` (strong cell at both candidates, weaker second
+       cell among four distinct results)
+   * - 7
+     - The slice list named bin registers that the datapath did not have.
+     - minor
+     - Slices are named bin read, bin sum (the registered addend), bin write
+       (address and enable), broadcast and lane accumulator.
+     - slice report after routing (*open*)
+   * - 8
+     - The broadcast with no repeater broke the fanout limit of 8 at 8 lanes.
+     - minor
+     - No register stages on the broadcast, buffers allowed.
+     - electrical check of sign-off (*open*)
+   * - 9
+     - The CFO ambiguity was stated as 15 kHz, and a +12 kHz offset ended
+       882 Hz off.
+     - minor
+     - The ambiguity is the reciprocal of the lag, 240 kHz / 17 =
+       14.118 kHz.
+     - bench run ``acquire`` (+12 kHz, offset +1)
+   * - 10
+     - Port B of u_dline was left out of BIST.
+     - minor
+     - Both DLY pins tied to 1 and both BIST enables raised. March C- runs
+       writing through one port and reading through the other, then the
+       reverse.
+     - bench run ``bist``; a planted fault on either port (*open*)
+   * - 11
+     - The SRAM hold figures were understated (up to 1.16 ns at the slow
+       corner with a 0.35 ns clock slew).
+     - minor
+     - The macro clock slew is held to 0.2 ns and the macro clock is planned
+       early by an amount taken from the Liberty tables.
+     - hold reports at both corners after clock tree synthesis (*open*)
+   * - 12
+     - u_bank4's read bus to the adder runs about 1.33 mm, not 1.2 mm.
+     - minor
+     - The column is centred vertically, and the plan states 1.35 mm.
+     - placed timing report of the bin update path (*open*)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - In capture-buffer replay a decimated sample arrives every 8 cycles,
+       but ten delay-line reads through one port do not fit in 8 cycles.
+     - serious
+     - The delay line stores the lag products as well as the samples, and
+       both ports read through their own capture registers: 12 accesses
+       fit in the 16 port slots of 8 cycles. BIST reads through both ports.
+     - bench runs ``npss`` and ``acquire`` (replay at one sample a cycle)
+   * - 14
+     - A second search without a core reset correlated samples left from
+       the previous capture.
+     - serious
+     - The fill count restarts at every search start.
+     - bench run ``npss`` (second search equals the model's fresh start)
+   * - 15
+     - Neither scan nor BIST observed the bin adder, whose output ends at
+       the SRAM data pins.
+     - serious
+     - 16 observation registers, clocked in test_mode, capture the write
+       data bus XOR-folded four to one and join the scan chains.
+     - scan shift simulation and the observation registers in the scan
+       report (*open*)
+   * - 16
+     - With ``test_mode`` as the gates' test enable, scan capture never
+       exercised a functional clock-gate enable.
+     - serious
+     - The test enable is ``scan_en | bist_mode``.
+     - structure of the netlist; scan shift simulation (*open*)
+   * - 17
+     - The final CFO could be 14.1 kHz wrong when the second timing
+       candidate wins near the wrap of the coarse estimate.
+     - serious
+     - The final CFO is the value programmed in the NCO during the capture
+       plus ``k`` times the ambiguity step, whichever candidate wins.
+     - integration notes; bench run ``acquire``
+   * - 18
+     - After an hclk reset alone, a sweep that kept running could complete
+       as the result of a newer command.
+     - serious
+     - An hclk reset cancels any search, capture or sweep and its pending
+       done event.
+     - bench run ``reset_host``

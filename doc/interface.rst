@@ -1,0 +1,343 @@
+baltrum-acq interface
+=====================
+
+This document gives what is seen at the ports and registers of
+``baltrum_acq``. It is written so that you can verify the block from it. The
+algorithms behind the results are in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - core_clk
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 115 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - fe_valid
+     - in
+     - 1
+     - core_clk
+     - west
+     - sample strobe
+   * - fe_re, fe_im
+     - in
+     - 12 each
+     - core_clk
+     - west
+     - sample, two's complement
+   * - dm_valid
+     - out
+     - 1
+     - core_clk
+     - east
+     - corrected sample strobe
+   * - dm_re, dm_im
+     - out
+     - 12 each
+     - core_clk
+     - east
+     - corrected sample
+   * - dm_frame
+     - out
+     - 1
+     - core_clk
+     - east
+     - frame marker, with dm_valid
+   * - hclk
+     - in
+     - 1
+     - 
+     - north
+     - bus clock, 48 MHz
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - north
+     - bus reset, active low, released synchronously
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     - 
+     - hclk
+     - north
+     - AHB-Lite slave inputs
+   * - ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+     - out
+     - 
+     - hclk
+     - north
+     - AHB-Lite slave outputs
+   * - irq
+     - out
+     - 1
+     - hclk
+     - north
+     - interrupt, active high, level
+   * - test_mode
+     - in
+     - 1
+     - static
+     - south
+     - scan test, bypasses the reset synchronizers
+   * - scan_en
+     - in
+     - 1
+     - static
+     - south
+     - scan shift enable
+   * - scan_in[8:0], scan_out[8:0]
+     - in, out
+     - 9 each
+     - core_clk (0 to 7), hclk (8)
+     - south
+     - scan chains
+   * - bist_mode
+     - in
+     - 1
+     - static
+     - south
+     - SRAM BIST
+   * - bist_done, bist_fail
+     - out
+     - 1 each
+     - core_clk
+     - south
+     - BIST result
+
+Samples
+-------
+
+A sample is accepted at a rising edge of ``core_clk`` where ``fe_valid`` is
+high and the core domain is out of reset. ``fe_valid`` may be high in any
+pattern, at most once a cycle (capture buffer replay) and typically once
+every 59.9 cycles (1.92 Msps). A sample accepted at edge ``t`` leaves with
+``dm_valid`` high in the output register from edge ``t + 5``. Samples
+offered while ``core_rst_n`` is low, or in the two cycles of the
+synchronizer after its release, are dropped, and ``dm_valid`` stays low for
+them. ``dm_frame`` is high with the output sample whose stream index modulo
+19200 equals ``FRAME_OFFSET``.
+
+AHB-Lite slave
+--------------
+
+The slave decodes a transfer when ``ahb_hsel`` and ``ahb_hready`` are high
+and ``ahb_htrans`` is NONSEQ or SEQ. Only 32-bit transfers
+(``ahb_hsize = 2``) to word addresses in the map are legal. Any other
+transfer, and any transfer to an address outside the map, gets a two-cycle
+ERROR response and has no effect. Reads of write-only fields return 0, and
+writes to read-only registers are ignored with OKAY. Every transfer except a
+command write completes with no wait state.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0xBA17_00LL
+     - [7:0] LANES, [31:16] 0xBA17
+   * - 0x004
+     - CTRL
+     - WO
+     - 
+     - command: [0] NPSS_START, [1] NSSS_START, [2] ABORT, [3] NCO_LOAD
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] core_ready, [1] npss_busy, [2] nsss_busy, [5:4] nsss_phase
+       (0 idle or npss, 1 capture, 2 DFT, 3 sweep), [6] npss_valid,
+       [7] nsss_valid
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] npss_done, [1] nsss_done, [2] core_reset
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [2:0] enables of IRQ_STATUS
+   * - 0x014
+     - NCO_STEP
+     - RW
+     - 0
+     - [23:0] phase step per sample, two's complement
+   * - 0x018
+     - NPSS_CONFIG
+     - RW
+     - 0
+     - [7:0] frames - 1, [11:8] gain
+   * - 0x01C
+     - FRAME_OFFSET
+     - RW
+     - 0
+     - [14:0] stream index of the frame marker, 0 to 19199
+   * - 0x020
+     - NSSS_START
+     - RW
+     - 0
+     - [11:0] bin of candidate 0, [27:16] bin of candidate 1, 0 to 2399
+   * - 0x024
+     - CELL_RANGE
+     - RW
+     - 0x01F7_0000
+     - [8:0] first cell, [24:16] last cell
+   * - 0x030
+     - PEAK0
+     - RO
+     - 0
+     - [11:0] best bin, [31:16] its angle
+   * - 0x034
+     - PEAK0_MAG
+     - RO
+     - 0
+     - magnitude of the best bin, saturated to 32 bits
+   * - 0x038
+     - PEAK1
+     - RO
+     - 0
+     - second bin and angle, as PEAK0
+   * - 0x03C
+     - PEAK1_MAG
+     - RO
+     - 0
+     - magnitude of the second bin
+   * - 0x040 + 8 r
+     - BEST_r (r = 0 to 3)
+     - RO
+     - 0
+     - [8:0] cell, [17:16] phase, [22:20] combination, [31] valid
+   * - 0x044 + 8 r
+     - SCORE_r
+     - RO
+     - 0
+     - score of entry r
+
+Writable fields hold only the bits listed, and other bits read as 0. A
+field value outside its stated range (a frame offset over 19199, a bin over
+2399, a cell over 503 or a last cell below the first) is a firmware error,
+and its outcome is not specified. The result registers (0x030 to 0x05C)
+are copied from the core domain when an operation completes and hold until
+the next completion or an hclk reset. ``npss_valid`` and ``nsss_valid`` in
+STATUS say that the copy holds a result, and they are cleared by an
+accepted start of the same kind.
+
+Commands
+~~~~~~~~
+
+A write to CTRL with a nonzero value is a command. The register file takes a
+snapshot of NCO_STEP, NPSS_CONFIG, FRAME_OFFSET, NSSS_START and CELL_RANGE,
+passes the command to the core domain and holds the data phase with
+``ahb_hreadyout`` low until the core domain answers, which takes about five
+hclk cycles. A write of 0 completes with OKAY and does nothing. With more
+than one bit set, only the highest-priority one is carried out: ABORT, then
+NPSS_START, NSSS_START and NCO_LOAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - core idle
+     - core busy
+   * - NPSS_START
+     - OKAY; loads the snapshot, restarts the stream index and NCO phase,
+       starts the fill
+     - ERROR, no effect
+   * - NSSS_START
+     - OKAY; loads the snapshot, clears the best-four list, arms the capture
+     - ERROR, no effect
+   * - ABORT
+     - OKAY, no effect
+     - OKAY; returns to idle, no done event
+   * - NCO_LOAD
+     - OKAY; loads NCO_STEP and FRAME_OFFSET only
+     - OKAY; the same, which also changes the NCO of a running search
+
+A command write gets ERROR and has no effect when the core domain is in
+reset at its data phase or enters reset before it answers
+(``STATUS.core_ready`` low). The register file then drops the request. A
+write to any other register while a command write is held waits, as in any
+AHB-Lite stall.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+``npss_done`` is set when an NPSS search has written its result,
+``nsss_done`` when the sweep has written the best four, and ``core_reset``
+when the register file sees ``core_ready`` fall. Writing 1 to a bit clears
+it. An event in the same cycle as a clearing write of its bit leaves the bit
+set.
+
+Resets at the interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - bus
+     - samples
+     - core operation
+   * - ``hresetn`` low
+     - every register at its reset value; a held command write is dropped
+     - pass-through continues; NCO step and frame offset cleared
+     - cancelled, no done event
+   * - first hclk cycle after ``hresetn`` rises
+     - a transfer may start and completes normally; a command waits for
+       ``core_ready``, which returns within 3 core_clk cycles
+     - unchanged
+     - idle
+   * - ``core_rst_n`` low
+     - a held command ends with ERROR; ``core_ready`` falls within 3 hclk
+       cycles and ``core_reset`` is set
+     - not accepted, ``dm_valid`` low
+     - cancelled
+   * - first core_clk cycles after ``core_rst_n`` rises
+     - ``core_ready`` rises within 3 hclk cycles of the synchronizer's
+       release; a command before that gets ERROR
+     - accepted from the third rising edge after the release
+     - idle
+
+Each reset must be held low for at least 4 hclk cycles (83.4 ns).
+
+BIST
+----
+
+Hold ``core_rst_n`` low, raise ``bist_mode`` and release the reset. The
+BIST starts in the first cycle after the reset synchronizer releases and
+runs on all eight macros at once. ``bist_done`` rises within 16,000 cycles
+and then holds, with ``bist_fail`` high if any read mismatched. The bus and
+the samples are not used in bist mode.
+
+Test mode
+---------
+
+With ``test_mode`` high both reset synchronizers are bypassed and every
+clock gate follows ``scan_en``. Shift at 25 MHz with ``scan_en`` high; the
+chains are listed in the scan report of the layout.
