@@ -141,8 +141,11 @@ and ``ahb_htrans`` is NONSEQ or SEQ. Only 32-bit transfers
 (``ahb_hsize = 2``) to word addresses in the map are legal. Any other
 transfer, and any transfer to an address outside the map, gets a two-cycle
 ERROR response and has no effect. Reads of write-only fields return 0, and
-writes to read-only registers are ignored with OKAY. Every transfer except a
-command write completes with no wait state.
+writes to read-only registers are ignored with OKAY. Every transfer
+completes with no wait state except a write to CTRL. The write data of a
+transfer arrives too late in the data phase to decide ``ahb_hreadyout``, so
+every CTRL write takes at least one wait state. A write of 0 to CTRL then
+completes with OKAY.
 
 Register map
 ~~~~~~~~~~~~
@@ -245,7 +248,9 @@ and its outcome is not specified. The result registers (0x030 to 0x05C)
 are copied from the core domain when an operation completes and hold until
 the next completion or an hclk reset. ``npss_valid`` and ``nsss_valid`` in
 STATUS say that the copy holds a result, and they are cleared by an
-accepted start of the same kind.
+accepted start of the same kind. ``nsss_phase`` crosses into hclk in Gray
+code, so a read in the cycle of an abort from the DFT phase may show a phase
+between the old and the new one.
 
 Commands
 ~~~~~~~~
