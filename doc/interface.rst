@@ -285,7 +285,14 @@ NPSS_START, NSSS_START and NCO_LOAD.
 
 A command write gets ERROR and has no effect when the core domain is in
 reset at its data phase or enters reset before it answers
-(``STATUS.core_ready`` low). The register file then drops the request. A
+(``STATUS.core_ready`` low). The register file then drops the request. The
+request leaves in the second hclk cycle of the data phase, reaches the core
+two to three core_clk cycles later, and the core answers in the next cycle. The answer then takes two
+to three hclk cycles to cross back. A core reset that falls after the answer
+can therefore still let the transfer end with OKAY. The reset then cancels
+the operation that the command started and sets ``IRQ_STATUS.core_reset``,
+so firmware must treat a ``core_reset`` event as cancelling any command
+that ended before it. In no case does a command run after the reset ends. A
 write to any other register while a command write is held waits, as in any
 AHB-Lite stall.
 

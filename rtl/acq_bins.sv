@@ -51,16 +51,14 @@ module acq_bins (
 
   logic               add_valid;
   logic               add_write;
-  logic [2:0]         add_bank;
-  logic [8:0]         add_addr;
   logic               add_pair;
   logic [2:0]         add_channel;
   logic [2:0]         wait_channel;
 
-  logic [4:0]         bank_men;
-  logic [4:0]         bank_wen;
-  logic [4:0]         bank_ren;
-  logic [8:0]         bank_addr;
+  logic [4:0]         bank_men_q;
+  logic [4:0]         bank_wen_q;
+  logic [4:0]         bank_ren_q;
+  logic [8:0]         bank_addr_q [5];
   logic [63:0]        bank_rdata [5];
   logic [4:0]         bank_fail;
 
@@ -178,36 +176,54 @@ module acq_bins (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      add_bank <= '0;
-      add_addr <= '0;
       add_pair <= 1'b0;
       add_channel <= '0;
     end else if (wait_valid) begin
-      add_bank <= wait_bank;
-      add_addr <= wait_addr;
       add_pair <= wait_bank[0];
       add_channel <= wait_first ? 3'b000 : wait_channel;
     end
   end
 
-  // read and write the banks
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      bank_ren[k] = req_valid & (req_bank == 3'(k));
-      bank_wen[k] = add_write & (add_bank == 3'(k));
-      bank_men[k] = bank_ren[k] | bank_wen[k];
+  // register each bank's address and enables at its pins
+  // A write is loaded two cycles after its update. Updates come at least 8 cycles apart and never
+  // overlap the scan, so a write and a read never load the same bank in one cycle.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_ren_q <= '0;
+      bank_wen_q <= '0;
+      bank_men_q <= '0;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        bank_ren_q[k] <= (upd_valid | scan_rd) & (request_bank == 3'(k));
+        bank_wen_q[k] <= wait_write & (wait_bank == 3'(k));
+        bank_men_q[k] <= ((upd_valid | scan_rd) & (request_bank == 3'(k))) | (wait_write & (wait_bank == 3'(k)));
+      end
     end
   end
 
-  assign bank_addr = add_write ? add_addr : req_addr;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 5; k++) begin
+        bank_addr_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        if (wait_write && wait_bank == 3'(k)) begin
+          bank_addr_q[k] <= wait_addr;
+        end else if ((upd_valid || scan_rd) && request_bank == 3'(k)) begin
+          bank_addr_q[k] <= request_addr;
+        end
+      end
+    end
+  end
 
   acq_sram_1p512x64 u_bank0 (
     .clk(gclk),
     .rst_n(rst_n),
-    .men(bank_men[0]),
-    .wen(bank_wen[0]),
-    .ren(bank_ren[0]),
-    .addr(bank_addr),
+    .men(bank_men_q[0]),
+    .wen(bank_wen_q[0]),
+    .ren(bank_ren_q[0]),
+    .addr(bank_addr_q[0]),
     .din(write_data),
     .rdata_q(bank_rdata[0]),
     .bist_en(bist_en),
@@ -223,10 +239,10 @@ module acq_bins (
   acq_sram_1p512x64 u_bank1 (
     .clk(gclk),
     .rst_n(rst_n),
-    .men(bank_men[1]),
-    .wen(bank_wen[1]),
-    .ren(bank_ren[1]),
-    .addr(bank_addr),
+    .men(bank_men_q[1]),
+    .wen(bank_wen_q[1]),
+    .ren(bank_ren_q[1]),
+    .addr(bank_addr_q[1]),
     .din(write_data),
     .rdata_q(bank_rdata[1]),
     .bist_en(bist_en),
@@ -242,10 +258,10 @@ module acq_bins (
   acq_sram_1p512x64 u_bank2 (
     .clk(gclk),
     .rst_n(rst_n),
-    .men(bank_men[2]),
-    .wen(bank_wen[2]),
-    .ren(bank_ren[2]),
-    .addr(bank_addr),
+    .men(bank_men_q[2]),
+    .wen(bank_wen_q[2]),
+    .ren(bank_ren_q[2]),
+    .addr(bank_addr_q[2]),
     .din(write_data),
     .rdata_q(bank_rdata[2]),
     .bist_en(bist_en),
@@ -261,10 +277,10 @@ module acq_bins (
   acq_sram_1p512x64 u_bank3 (
     .clk(gclk),
     .rst_n(rst_n),
-    .men(bank_men[3]),
-    .wen(bank_wen[3]),
-    .ren(bank_ren[3]),
-    .addr(bank_addr),
+    .men(bank_men_q[3]),
+    .wen(bank_wen_q[3]),
+    .ren(bank_ren_q[3]),
+    .addr(bank_addr_q[3]),
     .din(write_data),
     .rdata_q(bank_rdata[3]),
     .bist_en(bist_en),
@@ -280,10 +296,10 @@ module acq_bins (
   acq_sram_1p512x64 u_bank4 (
     .clk(gclk),
     .rst_n(rst_n),
-    .men(bank_men[4]),
-    .wen(bank_wen[4]),
-    .ren(bank_ren[4]),
-    .addr(bank_addr),
+    .men(bank_men_q[4]),
+    .wen(bank_wen_q[4]),
+    .ren(bank_ren_q[4]),
+    .addr(bank_addr_q[4]),
     .din(write_data),
     .rdata_q(bank_rdata[4]),
     .bist_en(bist_en),
