@@ -1,0 +1,12 @@
+# SRAM BIST mode
+
+set core_period 8.695
+set bus_period 20.833
+
+# Hold the BIST controls
+# The March test runs at speed with bist_mode high and scan off, and every clock gate is open.
+set_case_analysis 1 [get_ports bist_mode]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,12 @@
+# Functional mode
+
+set core_period 8.695
+set bus_period 20.833
+
+# Hold test and BIST off
+# Scan and BIST controls are static and low in normal operation, so their muxes and gate enables are tied here.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports bist_mode]
+
+source [file join [file dirname [info script]] common.sdc]
