@@ -223,20 +223,43 @@ module acq_lane (
     end
   end
 
-  // round, rotate by the frame phase and scramble
-  logic signed [29:0] sum_re;
-  logic signed [29:0] sum_im;
+  // sum the products with the rounding constant
+  // A negation by the scrambling sign is a half turn, so it joins the frame-phase rotation.
+  logic               sum_valid_q;
+  logic               sum_first_q;
+  logic               sum_last_q;
+  logic [1:0]         sum_turn_q;
+  logic signed [29:0] sum_re_q;
+  logic signed [29:0] sum_im_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+      sum_first_q <= 1'b0;
+      sum_last_q <= 1'b0;
+      sum_turn_q <= '0;
+      sum_re_q <= '0;
+      sum_im_q <= '0;
+    end else begin
+      sum_valid_q <= prod_valid_q;
+      sum_first_q <= prod_first_q;
+      sum_last_q <= prod_last_q;
+      sum_turn_q <= prod_rotation_q + {prod_negate_q, 1'b0};
+      sum_re_q <= 30'(prod_common_q) - 30'(prod_real_q) + 30'sd1024;
+      sum_im_q <= 30'(prod_common_q) + 30'(prod_imag_q) + 30'sd1024;
+    end
+  end
+
+  // round and turn by the frame phase and scrambling sign
   logic signed [17:0] rounded_re;
   logic signed [17:0] rounded_im;
   logic signed [17:0] turned_re;
   logic signed [17:0] turned_im;
 
   always_comb begin
-    sum_re = 30'(prod_common_q) - 30'(prod_real_q) + 30'sd1024;
-    sum_im = 30'(prod_common_q) + 30'(prod_imag_q) + 30'sd1024;
-    rounded_re = 18'(sum_re >>> 11);
-    rounded_im = 18'(sum_im >>> 11);
-    case (prod_rotation_q)
+    rounded_re = 18'(sum_re_q >>> 11);
+    rounded_im = 18'(sum_im_q >>> 11);
+    case (sum_turn_q)
       2'd1: begin
         turned_re = -rounded_im;
         turned_im = rounded_re;
@@ -270,11 +293,11 @@ module acq_lane (
       term_re_q <= '0;
       term_im_q <= '0;
     end else begin
-      term_valid_q <= prod_valid_q;
-      term_first_q <= prod_first_q;
-      term_last_q <= prod_last_q;
-      term_re_q <= prod_negate_q ? -turned_re : turned_re;
-      term_im_q <= prod_negate_q ? -turned_im : turned_im;
+      term_valid_q <= sum_valid_q;
+      term_first_q <= sum_first_q;
+      term_last_q <= sum_last_q;
+      term_re_q <= turned_re;
+      term_im_q <= turned_im;
     end
   end
 
@@ -298,12 +321,22 @@ module acq_lane (
   end
 
   // score, held until the next pass ends
-  logic [31:0] magnitude_re;
-  logic [31:0] magnitude_im;
+  logic        magnitude_valid_q;
+  logic [31:0] magnitude_re_q;
+  logic [31:0] magnitude_im_q;
 
-  always_comb begin
-    magnitude_re = acc_re_q[31] ? 32'(-acc_re_q) : 32'(acc_re_q);
-    magnitude_im = acc_im_q[31] ? 32'(-acc_im_q) : 32'(acc_im_q);
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_valid_q <= 1'b0;
+      magnitude_re_q <= '0;
+      magnitude_im_q <= '0;
+    end else begin
+      magnitude_valid_q <= acc_last_q;
+      if (acc_last_q) begin
+        magnitude_re_q <= acc_re_q[31] ? 32'(-acc_re_q) : 32'(acc_re_q);
+        magnitude_im_q <= acc_im_q[31] ? 32'(-acc_im_q) : 32'(acc_im_q);
+      end
+    end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -311,16 +344,17 @@ module acq_lane (
       score_valid <= 1'b0;
       score <= '0;
     end else begin
-      score_valid <= acc_last_q;
-      if (acc_last_q) begin
-        score <= magnitude_re + magnitude_im;
+      score_valid <= magnitude_valid_q;
+      if (magnitude_valid_q) begin
+        score <= magnitude_re_q + magnitude_im_q;
       end
     end
   end
 
   // run the clock only around a pass
   always_comb begin
-    lane_enable = pass_start || load_q || run_q || in_valid_q || prod_valid_q || term_valid_q || acc_last_q || score_valid;
+    lane_enable = pass_start || load_q || run_q || in_valid_q || prod_valid_q || sum_valid_q || term_valid_q || acc_last_q
+                  || magnitude_valid_q || score_valid;
   end
 
 endmodule

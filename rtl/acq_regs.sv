@@ -1,7 +1,7 @@
 // AHB-Lite register file
 
 module acq_regs #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic            hclk,
   input  logic            hresetn,

@@ -1,7 +1,7 @@
 // Operation sequencer
 
 module acq_seq #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,7 +1,7 @@
 // Best-four hypothesis sorter
 
 module acq_sorter #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -47,6 +47,18 @@ module acq_sorter #(
     last_hyp = (cell_q == cell_last) && (phase_q == 2'd3);
   end
 
+  // select the score of the lane in turn
+  logic [31:0] lane_score;
+
+  always_comb begin
+    lane_score = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_q == LANE_BITS'(k)) begin
+        lane_score = scores[k];
+      end
+    end
+  end
+
   // candidate register
   logic [31:0] cand_score_q;
   logic [8:0]  cand_cell_q;
@@ -80,7 +92,7 @@ module acq_sorter #(
       cand_valid_q <= taking_q;
       finish_q <= 1'b0;
       if (taking_q) begin
-        cand_score_q <= scores[lane_q];
+        cand_score_q <= lane_score;
         cand_cell_q <= cell_q;
         cand_phase_q <= phase_q;
         cand_comb_q <= comb_q;

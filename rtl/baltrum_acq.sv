@@ -1,7 +1,7 @@
 // Cell acquisition correlator
 
 module baltrum_acq #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
