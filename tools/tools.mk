@@ -47,8 +47,8 @@ eqcheck: $(EQUIV_NETLIST)
 	if [ "$(EQUIV_SCAN)" = 1 ]; then \
 	    remove="--remove-port scan_out"; \
 	    constants="constants: {scan_en: 0}"; \
-	    sed -e '/^module baltrum_acq/,/);/{s/\bscan_out, *//;s/, *scan_out)/)/}' \
-	        -e 's/^\( *\)output \(\[8:0\] \)\?scan_out;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $$work/in/baltrum_acq.v; \
+	    perl -0777 -pe 's/(module baltrum_acq\s*\([^;]*?)(?:\bscan_out\s*,\s*|,\s*scan_out\s*(?=\)))/$$1/; s/^(\s*)output\s+(\[8:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m' \
+	        $(EQUIV_NETLIST) > $$work/in/baltrum_acq.v; \
 	else \
 	    remove=""; \
 	    constants=""; \
