@@ -85,3 +85,8 @@ check-floorplan:
 SLICE_ODB ?= $(STAGE_DIR)/detail_place.odb
 slice-report:
 	STAGE_INPUT_ODB=$(SLICE_ODB) SLICE_REPORT=$(SLICE_ODB:.odb=.slices.txt) $(call pnr_stage,flow/slice_report.tcl,$(STAGE_DIR)/slice_report.log)
+
+# Landing checks: function, flow through global placement, equivalence, scan and floorplan
+.PHONY: check
+check:
+	bash scripts/check.sh

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks of baltrum-acq
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export PYTHONDONTWRITEBYTECODE=1
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Run sign-off and accept only PASS, OPEN or PARTIAL as its last line
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && tail -1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+step model-tests python3 -m pytest -q model/test_model.py
+step vectors-rebuilt bash -c 'python3 model/tables.py && python3 model/gen_cases.py >/dev/null && git diff --exit-code --stat rtl/acq_sine_table.sv tests/cases'
+step function signoff_step build/ci/function.log run signoff/baltrum_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step xcheck scripts/xcheck.sh
+step flow-to-global-placement make ci-flow
+step equivalence make eqcheck-placed
+step scan-shift scripts/scan_shift.sh build/pnr/global_place.v build/pnr/scan_chains.txt
+step early-signoff signoff_step build/ci/early.log run signoff/baltrum_acq.toml --early build/pnr/global_place.def --out build/signoff/ci-early
+step floorplan-targets make check-floorplan PLACED_DEF=build/pnr/global_place.def
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
