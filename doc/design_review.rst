@@ -144,14 +144,18 @@ Second review
      - serious
      - 16 observation registers, clocked in test_mode, capture the write
        data bus XOR-folded four to one and join the scan chains.
-     - scan shift simulation and the observation registers in the scan
-       report (*open*)
+     - the observation registers sit on the core_clk chains, which the
+       scan shift simulation shifts end to end; a capture test through the
+       adder needs pattern generation, which is not run (*open*)
    * - 16
      - With ``test_mode`` as the gates' test enable, scan capture never
        exercised a functional clock-gate enable.
      - serious
      - The test enable is ``scan_en | bist_mode``.
-     - structure of the netlist; scan shift simulation (*open*)
+     - the top assigns ``gate_test_en = scan_en | bist_mode`` to every
+       gate; the scan shift simulation shifts every chain through the gates
+       with ``scan_en`` high; capture through a functional enable needs
+       pattern generation, which is not run (*open*)
    * - 17
      - The final CFO could be 14.1 kHz wrong when the second timing
        candidate wins near the wrap of the coarse estimate.
