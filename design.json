@@ -43,7 +43,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ahb_errors",
       "+test=bist",
-      "+test=search_after_reset"
+      "+test=search_after_reset",
+      "+test=peaks"
     ]
   },
   "spec": "doc/plan.rst",

@@ -224,6 +224,63 @@ def case_workload():
     print("  workload.exp: " + " ".join(f"{word:08x}" for word in registers))
 
 
+# Case peaks
+def sparse_stream(frames, groups):
+    """Stream that is zero except for decimated samples m held at one value over their 8 input samples."""
+    samples = [(0, 0)] * search_length(frames)
+    for m, value in groups.items():
+        for index in range(8 * m, 8 * m + 8):
+            samples[index] = value
+    return samples
+
+
+def case_peaks():
+    print("peaks: peak scan corners and a sweep of zero scores")
+    frames = 1
+    gain = 3
+    step = 0x05A3C1
+    frame_offset = 321
+    first_cell = 501
+    last_cell = 503
+
+    # Silent stream: every bin ties at zero
+    zero = sparse_stream(frames, {})
+    zero_result, _, frontend, decimated = run_search(zero, step, frames, gain, frame_offset)
+    show_peaks("zero", zero_result)
+    assert [entry[0] for entry in zero_result] == [0, 1], "silent stream must report bins 0 and 1"
+
+    # One lag product that reaches ten tied bins from bin 1000, and a larger one in the last bin alone
+    last_m = model.FILL + model.BINS * frames - 1
+    groups = {
+        model.FILL + 1000 - model.LAG: (700, -300),
+        model.FILL + 1000: (-500, 600),
+        last_m - model.LAG: (1500, 900),
+        last_m: (-800, 1700),
+    }
+    sparse = sparse_stream(frames, groups)
+    sparse_result, _, _, _ = run_search(sparse, step, frames, gain, frame_offset)
+    show_peaks("sparse", sparse_result)
+    assert [entry[0] for entry in sparse_result] == [model.BINS - 1, 1000], "last bin must win over the ties"
+    assert sparse_result[0][2] > sparse_result[1][2] > 0
+
+    # Sweep on silence after the silent search, from the first start bin at or after the command
+    starts = (0, 0)
+    frontend.load(step)
+    _, rest = model.run_frontend([(0, 0)] * (8 * (model.WINDOW + 8)), frontend)
+    command_m = len(decimated)
+    entries, windows = model.nsss_search(decimated + rest, command_m, starts, first_cell, last_cell)
+    show_best("zero sweep", entries)
+    print(f"  capture windows start at decimated samples {windows[0]} and {windows[1]}")
+    assert all(entry[3] == 0 for entry in entries)
+
+    write_samples("peaks_zero.in.hex", zero)
+    write_samples("peaks_sparse.in.hex", sparse)
+    write_words("peaks.cfg.hex", [step, model.npss_config(frames, gain), frame_offset, model.nsss_start(*starts), model.cell_range(first_cell, last_cell)])
+    write_words("peaks_zero.exp.hex", model.npss_registers(zero_result))
+    write_words("peaks_sparse.exp.hex", model.npss_registers(sparse_result))
+    write_words("peaks.nsss.exp.hex", model.nsss_registers(entries))
+
+
 def main():
     begin = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
@@ -231,6 +288,7 @@ def main():
     case_npss()
     case_acquire()
     case_workload()
+    case_peaks()
     size = sum(path.stat().st_size for path in CASES.iterdir())
     print(f"cases: {size / 1e6:.2f} MB in {time.time() - begin:.1f} s")
     assert size < 6e6

@@ -887,6 +887,35 @@ module baltrum_acq_tb;
     write_reg(IRQ_STATUS_ADDR, 32'h7);
   endtask
 
+  // one BIST from a core reset, back in func mode afterwards
+  task automatic bist_pass(string label, output longint cycles);
+    longint released;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (5) @(posedge hclk);
+    @(negedge core_clk);
+    bist_mode = 1'b1;
+    repeat (8) @(negedge core_clk);
+    check_true({label, ": bist_done low in reset"}, bist_done === 1'b0, $sformatf("bist_done %b", bist_done));
+    core_rst_n = 1'b1;
+    released = core_cycle;
+    while (bist_done !== 1'b1 && core_cycle - released < BIST_LIMIT + 10)
+      @(posedge core_clk);
+    cycles = core_cycle - released;
+    check_true({label, ": bist_done within 16,000 cycles"}, bist_done === 1'b1 && cycles <= BIST_LIMIT,
+               $sformatf("bist_done %b after %0d core cycles", bist_done, cycles));
+    check_true({label, ": bist_fail"}, bist_fail === 1'b0, $sformatf("bist_fail %b", bist_fail));
+    repeat (20) @(posedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (5) @(posedge hclk);
+    @(negedge core_clk);
+    bist_mode = 1'b0;
+    repeat (4) @(posedge hclk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core_ready(label);
+  endtask
+
   // run: workload
   task automatic run_workload();
     logic [31:0] status;
@@ -1248,6 +1277,8 @@ module baltrum_acq_tb;
     bit random_start;
     int okay_count;
     int error_count_seen;
+    longint bist_first;
+    longint bist_second;
     phase("run from the random start state");
     checks_on = 1'b0;
     hresetn = 1'b1;
@@ -1326,6 +1357,80 @@ module baltrum_acq_tb;
     for (int k = 0; k < 7; k++)
       reset_during_command($sformatf("reset_both: hresetn in hclk cycle %0d", k), (k + 0.5) * HCLK_PERIOD,
                            1'b0, 1'b1, 1'b0, response);
+
+    // The BIST state starts from the random values, so only a complete reset gives the same length twice.
+    phase("two BIST runs, each from a core reset");
+    bist_pass("reset_both: first BIST", bist_first);
+    bist_pass("reset_both: second BIST", bist_second);
+    check_equal("reset_both: BIST length repeats", bist_second, bist_first);
+  endtask
+
+  // run: peaks
+  task automatic run_peaks();
+    logic [31:0] config_words [5];
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    int zero_length;
+    phase("reset");
+    reset_all();
+    read_lanes();
+    load_words("peaks.cfg.hex", 5);
+    for (int k = 0; k < 5; k++)
+      config_words[k] = word_mem[k][31:0];
+
+    phase("search on a silent stream, every bin tied at zero");
+    load_samples("peaks_zero.in.hex");
+    zero_length = sample_count;
+    npss_search("peaks: silent search", config_words[0], config_words[1], config_words[2], 100);
+    load_words("peaks_zero.exp.hex", 4);
+    compare_words("peaks: silent search peaks", PEAK0_ADDR, 4);
+
+    phase("sweep of zero scores right after the silent search");
+    write_reg(NSSS_START_ADDR, config_words[3]);
+    write_reg(CELL_RANGE_ADDR, config_words[4]);
+    write_reg(IRQ_ENABLE_ADDR, IRQ_NSSS);
+    command_expect("peaks: NSSS_START", CMD_NSSS, OKAY);
+    read_status(status);
+    check_true("peaks: sweep armed", status[ST_NSSS_BUSY] && !status[ST_NSSS_VALID] && status[ST_NPSS_VALID],
+               $sformatf("STATUS 0x%08h", status));
+    index_base = -zero_length;
+    start_stream(0, 8 * 248, 100, 3);
+    wait_stream_done(8 * 248 + 1000);
+    wait_irq("peaks: nsss_done", 60000);
+    check_reg("peaks: IRQ_STATUS after the sweep", IRQ_STATUS_ADDR, IRQ_NSSS);
+    load_words("peaks.nsss.exp.hex", 8);
+    compare_words("peaks: best four of equal scores", BEST0_ADDR, 8);
+    check_best_four("peaks: zero scores");
+    load_words("peaks_zero.exp.hex", 4);
+    compare_words("peaks: silent search peaks kept", PEAK0_ADDR, 4);
+    write_reg(IRQ_STATUS_ADDR, IRQ_NSSS);
+
+    phase("search with ten tied bins and the best in the last bin");
+    load_samples("peaks_sparse.in.hex");
+    npss_search("peaks: sparse search", config_words[0], config_words[1], config_words[2], 100);
+    load_words("peaks_sparse.exp.hex", 4);
+    compare_words("peaks: sparse search peaks", PEAK0_ADDR, 4);
+    read_status(status);
+    check_true("peaks: both results valid", status[ST_NPSS_VALID] && status[ST_NSSS_VALID] && status[2:1] == 2'b00,
+               $sformatf("STATUS 0x%08h", status));
+
+    phase("ABORT of a search in its fill");
+    write_reg(IRQ_ENABLE_ADDR, IRQ_NPSS);
+    command_expect("peaks: NPSS_START", CMD_NPSS, OKAY);
+    index_base = 0;
+    start_stream(0, 4000, 100, 3);
+    wait_core_cycles(1200);
+    command_expect("peaks: ABORT in the fill", CMD_ABORT, OKAY);
+    read_status(status);
+    check_true("peaks: idle right after ABORT", !status[ST_NPSS_BUSY] && !status[ST_NPSS_VALID] && status[ST_READY],
+               $sformatf("STATUS 0x%08h", status));
+    wait_stream_done(6000);
+    wait_core_cycles(4000);
+    read_status(status);
+    read_reg(IRQ_STATUS_ADDR, irq_status);
+    check_true("peaks: no done event after ABORT", !status[ST_NPSS_BUSY] && irq_status == 32'h0 && irq === 1'b0,
+               $sformatf("STATUS 0x%08h IRQ_STATUS 0x%08h irq %b", status, irq_status, irq));
+    compare_words("peaks: peaks hold the last result", PEAK0_ADDR, 4);
   endtask
 
   // run: ahb_errors
@@ -1711,7 +1816,7 @@ module baltrum_acq_tb;
   function automatic bit known_run(string name);
     return name == "workload" || name == "npss" || name == "acquire" || name == "passthrough" ||
            name == "reset_core" || name == "reset_host" || name == "reset_both" || name == "ahb_errors" ||
-           name == "bist" || name == "search_after_reset";
+           name == "bist" || name == "search_after_reset" || name == "peaks";
   endfunction
 
   task automatic finish_run();
@@ -1802,6 +1907,14 @@ module baltrum_acq_tb;
     wait (run_go);
     if (test_name == "search_after_reset") begin
       run_search_after_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "peaks") begin
+      run_peaks();
       finish_run();
     end
   end
