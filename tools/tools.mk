@@ -35,8 +35,8 @@ EQUIV_DIR ?= $(SYNTH_DIR)/eqcheck
 EQUIV_SCAN ?= 0
 EQUIV_BUDGET ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST)
 	set -e; \
 	work=$$(realpath -m $(EQUIV_DIR)); \
 	echo "eqcheck: $(EQUIV_NETLIST) against the RTL in $$work"; \
