@@ -12,13 +12,14 @@ export STAGE_DIR
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: synth outline floorplan place ci-flow constraint-check eqcheck-placed check-floorplan slice-report FORCE
+.PHONY: synth outline floorplan place route views signoff clock-report check-tm2 ci-flow constraint-check equivalence-placed check-floorplan slice-report FORCE
 FORCE:
 
 # Freeze the outline from the first synthesis with scan flops
 outline: $(PNR_NETLIST)
 	$(PYTHON) flow/outline.py $(PNR_NETLIST) --liberty $(firstword $(SLOW_LIB_FILES)) --lef $(LEF_FILES) \
-	  --swap $(SCAN_SWAP) --column 1204.3 --output $(OUTLINE_FILE)
+	  --swap $(SCAN_SWAP) --output $(OUTLINE_FILE) \
+	  --column $(shell $(PYTHON) -c "print(5 * 191.34 + $(MACRO_CHANNEL_A) + $(MACRO_CHANNEL_B) + $(MACRO_CHANNEL_C) + 2 * $(MACRO_PAIR_GAP))")
 
 $(STAGE_DIR):
 	mkdir -p $@
@@ -33,15 +34,40 @@ $(STAGE_DIR)/$(1).stamp: $(if $(3),$(STAGE_DIR)/$(3).stamp,$(PNR_NETLIST)) FORCE
 	  -- $(call pnr_stage,flow/$(2),$(STAGE_DIR)/$(1).log)
 endef
 
-$(eval $(call stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),DIE_AREA CORE_AREA SITE MACRO_CHANNEL MACRO_PAIR_GAP MACRO_HALO DLINE_GAP RE_GAP TRACKS_X_PITCH TRACKS_Y_PITCH LEF_FILES))
+$(eval $(call stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),DIE_AREA CORE_AREA SITE MACRO_CHANNEL_A MACRO_CHANNEL_B MACRO_CHANNEL_C CHANNEL_MOUTH MACRO_PAIR_GAP MACRO_HALO DLINE_GAP RE_GAP TRACKS_X_PITCH TRACKS_Y_PITCH LEF_FILES))
 $(eval $(call stage,scan_swap,scan_swap.tcl,floorplan,,SCAN_SWAP))
 $(eval $(call stage,grid,grid.tcl,scan_swap,,GRID_RING_WIDTH GRID_RING_SPACING GRID_TM1_WIDTH GRID_TM1_PITCH GRID_MACRO_M5_WIDTH GRID_MACRO_M5_PITCH))
 $(eval $(call stage,pins,pins.tcl,grid,,PIN_SPACING_FE MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
-$(eval $(call stage,slices,slices.tcl,pins,flow/slice_slots.tcl,SLICE_TOLERANCE))
+$(eval $(call stage,slices,slices.tcl,pins,flow/slice_slots.tcl,SLICE_TOLERANCE SLICE_SUM_OFFSET))
 $(eval $(call stage,place_initial,place_initial.tcl,slices,,PLACE_DENSITY))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,place_initial,,SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_BUS_CLOCK SCAN_FIRST_STAGE_PATTERN))
 $(eval $(call stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_SDC))
 $(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,FLOW_SDC SLICE_TOLERANCE))
+
+CORNER_INPUTS = flow/open_corners.tcl $(FLOW_SDC_FILES)
+TIMING_SETTINGS = TIMING_MODES RCX_RULES DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FAST_LIB_FILES
+$(eval $(call stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(TIMING_SETTINGS) CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW MACRO_CLOCK_MARGIN SLICE_TOLERANCE))
+
+$(eval $(call stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER MACRO_CHANNEL_C CHANNEL_MOUTH GRT_ADJUST_CHANNEL GRT_OVERFLOW_LIMIT DIODE_CELL ANTENNA_RATIO_MARGIN))
+
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_THREADS DETAIL_ROUTE_SEED
+$(eval $(call stage,detail_route,detail_route.tcl,global_route,$(CORNER_INPUTS) $(STAGE_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
+$(eval $(call stage,eco,eco.tcl,detail_route,$(CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
+$(eval $(call stage,final,finish.tcl,eco,$(CORNER_INPUTS),$(TIMING_SETTINGS) FILL_CELLS SPEF_SCALE_SLOW SPEF_SCALE_FAST))
+
+# Stream the final layout with the kit's cell and macro layouts
+$(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/gds.py $(STAGE_DIR)/final.def $(GDS_FILES) \
+	  --outputs $(STAGE_DIR)/final.gds \
+	  -- $(PYTHON_EXE) flow/gds.py --def $(STAGE_DIR)/final.def --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  --lef $(TECH_LEF) $(LEF_FILES) --gds $(GDS_FILES) --top $(DESIGN) --output $(STAGE_DIR)/final.gds
+
+# Draw the routed design
+$(STAGE_DIR)/route_picture.stamp: $(STAGE_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/route_picture.tcl $(STAGE_DIR)/final.def \
+	  --outputs $(STAGE_DIR)/routed.png \
+	  -- env QT_QPA_PLATFORM=offscreen STAGE_INPUT_DEF=$(STAGE_DIR)/final.def \
+	  openroad -threads $(NUM_CORES) -no_splash -exit -log $(STAGE_DIR)/route_picture.log flow/route_picture.tcl
 
 $(STAGE_DIR)/timing.stamp: $(STAGE_DIR)/detail_place.stamp FORCE
 	@STAGE_INPUT_ODB=$(STAGE_DIR)/detail_place.odb $(PYTHON) flow/stamp.py $@ \
@@ -68,16 +94,16 @@ constraint-check: $(STAGE_DIR)/global_place.stamp
 	done
 	$(PYTHON) flow/check_log.py $(foreach mode,$(MODES),$(STAGE_DIR)/check_$(mode).log)
 
-ci-flow: $(STAGE_DIR)/global_place.stamp constraint-check
-	$(PYTHON) scripts/check_floorplan.py --def $(STAGE_DIR)/global_place.def --chains $(STAGE_DIR)/scan_chains.txt
+ci-flow: $(STAGE_DIR)/detail_place.stamp constraint-check
+	$(PYTHON) scripts/check_floorplan.py --def $(STAGE_DIR)/detail_place.def --chains $(STAGE_DIR)/scan_chains.txt
 
 # Prove the placed netlist, with its scan chains, equal to the RTL
-eqcheck-placed: $(STAGE_DIR)/global_place.stamp
-	$(MAKE) eqcheck EQUIV_NETLIST=$(STAGE_DIR)/global_place.v EQUIV_SCAN=1 EQUIV_DIR=$(STAGE_DIR)/eqcheck
+equivalence-placed: $(STAGE_DIR)/detail_place.stamp
+	$(MAKE) equivalence EQUIV_NETLIST=$(STAGE_DIR)/detail_place.v EQUIV_SCAN=1 EQUIV_DIR=$(STAGE_DIR)/eqcheck
 
 place: $(STAGE_DIR)/timing.stamp $(STAGE_DIR)/picture.stamp
 
-PLACED_DEF ?= $(lastword $(wildcard $(STAGE_DIR)/global_place.def $(STAGE_DIR)/detail_place.def))
+PLACED_DEF ?= $(STAGE_DIR)/detail_place.def
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(STAGE_DIR)/scan_chains.txt
 
@@ -90,3 +116,50 @@ slice-report:
 .PHONY: check
 check:
 	bash scripts/check.sh
+
+route: $(STAGE_DIR)/gds.stamp $(STAGE_DIR)/route_picture.stamp
+
+# Measure the clock trees of the final layout in every mode and corner
+clock-report: $(STAGE_DIR)/final.stamp
+	rm -f $(STAGE_DIR)/clock_report.txt*
+	set -o pipefail; for mode in $(TIMING_MODES); do \
+	  for corner in slow fast; do \
+	    STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SPEF_DIR=$(STAGE_DIR) CLOCK_REPORT=$(STAGE_DIR)/clock_report.txt \
+	      CLOCK_MODE=$$mode LIB_CORNERS=$$corner \
+	      $(call pnr_stage,scripts/clock_report.tcl,$(STAGE_DIR)/clock_report_$${mode}_$$corner.log) > /dev/null || exit 1; \
+	    cat $(STAGE_DIR)/clock_report.txt.$${mode}_$$corner; \
+	  done; \
+	done | tee $(STAGE_DIR)/clock_report.txt
+
+# Check that TopMetal2 is left to the modem top
+check-tm2: $(STAGE_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/check_tm2.py $(STAGE_DIR)/final.gds --top $(DESIGN)
+
+# Hand-off views: abstract, Liberty at both corners, netlist, parasitics, constraints and layout
+VIEW_DIR = build/views
+export VIEW_DIR
+views: $(STAGE_DIR)/gds.stamp
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb LIB_CORNERS=$$corner \
+	    $(call pnr_stage,flow/views.tcl,$(STAGE_DIR)/views_$$corner.log) > /dev/null || exit 1; \
+	done
+	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(STAGE_DIR)/final.slow.spef $(VIEW_DIR)/$(DESIGN)_slow.spef
+	cp $(STAGE_DIR)/final.fast.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
+	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp constraints/*.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+
+# Rebuild everything from the RTL and sign it off
+signoff:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) route
+	$(MAKE) views
+	$(MAKE) slice-report SLICE_ODB=$(STAGE_DIR)/final.odb
+	$(MAKE) clock-report
+	$(MAKE) check-tm2
+	scripts/scan_shift.sh
+	scripts/xcheck.sh
+	signoff run signoff/$(DESIGN).toml

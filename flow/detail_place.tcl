@@ -4,7 +4,21 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] slice_slots.tcl]
 read_sdc $::env(FLOW_SDC)
 
-# Buffer the long nets, scan_en among them
+# Take out the buffer chains of timing-driven placement
+# Global placement strings buffers along the reset nets one after another, which leaves a recovery path
+# of 40 stages. Removing them lets the repair below build a tree by fanout instead.
+set chains {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    lappend chains [$inst getName]
+  }
+}
+if {[llength $chains] > 0} {
+  remove_buffers {*}$chains
+}
+puts "detail_place: [llength $chains] placement buffers removed"
+
+# Buffer the long nets, scan_en and the resets among them
 estimate_parasitics -placement
 repair_design
 
@@ -22,3 +36,4 @@ if {[slice_report [slice_slots] $::env(STAGE_DIR)/detail_place.slices.txt] > 0} 
 }
 
 save_stage detail_place
+write_verilog $::env(STAGE_DIR)/detail_place.v

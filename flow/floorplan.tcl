@@ -62,20 +62,22 @@ proc place_fixed {inst x y orient} {
 # Stack the banks on the west edge
 # Each pin edge lies on a row boundary, so a channel is a whole number of rows.
 set bank_height [[[lindex $banks 0 1] getMaster] getHeight]
-set channel [expr {round($::env(MACRO_CHANNEL) * $dbu / $row) * $row}]
+foreach name {A B C} {
+  set channel($name) [expr {round($::env(MACRO_CHANNEL_$name) * $dbu / $row) * $row}]
+}
 set gap [expr {round($::env(MACRO_PAIR_GAP) * $dbu)}]
-set column [expr {3 * $channel + 5 * $bank_height + 2 * $gap}]
+set column [expr {$channel(A) + $channel(B) + $channel(C) + 5 * $bank_height + 2 * $gap}]
 set y [row_floor [expr {($core_lly + $core_ury - $column) / 2}]]
 set column_bottom $y
-set y [expr {$y + $channel}]
+set y [expr {$y + $channel(C)}]
 place_fixed [lindex $banks 4 1] $core_llx $y R0
 set y [expr {[row_floor [expr {$y + 2 * $bank_height + $gap + $row - 1}]] - $bank_height}]
 place_fixed [lindex $banks 3 1] $core_llx $y MX
-set y [expr {$y + $bank_height + $channel}]
+set y [expr {$y + $bank_height + $channel(B)}]
 place_fixed [lindex $banks 2 1] $core_llx $y R0
 set y [expr {[row_floor [expr {$y + 2 * $bank_height + $gap + $row - 1}]] - $bank_height}]
 place_fixed [lindex $banks 1 1] $core_llx $y MX
-set y [expr {$y + $bank_height + $channel}]
+set y [expr {$y + $bank_height + $channel(A)}]
 place_fixed [lindex $banks 0 1] $core_llx $y R0
 set column_top [expr {$y + $bank_height}]
 if {$column_bottom < $core_lly || $column_top > $core_ury} {
@@ -110,11 +112,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the cross-bank logic out of the channels
+# Only the slice registers belong under the bank pins. A soft blockage over each channel steers the global
+# placer to put the bank selects and the adder east of the column, so no bus has to run north or south
+# along the column's west side.
+set channel_boxes [list \
+  [list $column_bottom [[[lindex $banks 4 1] getBBox] yMin]] \
+  [list [[[lindex $banks 3 1] getBBox] yMax] [[[lindex $banks 2 1] getBBox] yMin]] \
+  [list [[[lindex $banks 1 1] getBBox] yMax] [[[lindex $banks 0 1] getBBox] yMin]]]
+# The blockage reaches past the column by CHANNEL_MOUTH, so the buses fan out before they meet the cells.
+set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
+foreach channel_box $channel_boxes {
+  set blockage [odb::dbBlockage_create $block $core_llx [lindex $channel_box 0] [expr {$column_right + $mouth}] [lindex $channel_box 1]]
+  $blockage setSoft
+}
+
 # Report the outline
 set die [$block getDieArea]
-puts [format "die %.2f x %.2f um, core %.2f x %.2f um, column %.2f um tall, channels %.2f um" \
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um, column %.2f um tall, channel B %.2f um" \
   [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
   [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] \
-  [ord::dbu_to_microns $column] [ord::dbu_to_microns $channel]]
+  [ord::dbu_to_microns $column] [ord::dbu_to_microns $channel(B)]]
 
 save_stage floorplan

@@ -23,12 +23,16 @@ export DIE_AREA CORE_AREA OUTLINE_UTILIZATION
 
 # Floorplan
 export SITE = CoreSite
-export MACRO_CHANNEL = 80
+# Channel B faces the bin adder at mid height and carries the most wires out of the column.
+export MACRO_CHANNEL_A = 140
+export MACRO_CHANNEL_B = 200
+export MACRO_CHANNEL_C = 110
+export CHANNEL_MOUTH = 60
 # The macros of a facing pair sit back to back, one row apart.
 export MACRO_PAIR_GAP = 3.78
 export MACRO_HALO = 5
 # u_dline keeps clear of the column so that the NPSS logic can wrap around it.
-export DLINE_GAP = 60
+export DLINE_GAP = 200
 export RE_GAP = 30
 export TRACKS_X_PITCH = 0.48
 export TRACKS_Y_PITCH = 0.42
@@ -55,11 +59,54 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SLICE_TOLERANCE = 5
+# The addend columns stand clear of the channel mouths, so the adder spreads east of them.
+export SLICE_SUM_OFFSET = 60
 export SLICE_SUM_PATTERN = ^u_bins\.sum_(re|im)\[([0-9]+)\]
 export SLICE_LANE_PATTERN = ^g_lane\[([0-9]+)\]\.u_lane\.acc_(re|im)_q\[([0-9]+)\]
 export SLICE_LANE_ROWS = 6
 export OCV_DERATE = 0.05
+
+# Timing
+export TIMING_MODES = func shift bist
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Repairs take no fill, antenna diode, latch, three-state or pad cell, and no plain clock gate.
+export DONT_USE_CELLS = sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_dlhq_* sg13g2_dlhr_* \
+  sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
+# Hold into the SRAMs needs the margin, and setup keeps some for the routed wires.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+
+# Clock tree
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SLEW = 0.15
+export CTS_MAX_SKEW = 0.15
+export MACRO_CLOCK_MARGIN = 0.15
+
+# Global route
+export GRT_ADJUST_METAL2 = 0.55
+export GRT_ADJUST_METAL3 = 0.4
+export GRT_ADJUST_UPPER = 0.15
+export GRT_ADJUST_CHANNEL = 0.05
+# A few gcells at the channel mouths stay a track or two over, which the detailed router resolves.
+export GRT_OVERFLOW_LIMIT = 100
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+
+# Detailed route
+export DETAIL_ROUTE_THREADS = 4
+export DETAIL_ROUTE_SEED = 1
+
+# Finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The kit's extraction rules are nominal; the corners take the spread of its other rule sets, as sign-off does.
+export SPEF_SCALE_SLOW = 1.12
+export SPEF_SCALE_FAST = 0.88
+export GDS_FILES = $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
+export CLOCK_PORTS = core_clk hclk

@@ -1,36 +1,21 @@
 # Slice slots
 
-# Walk from a pin through up to three gates to the registers that it meets
-proc slice_registers {iterm direction prefix} {
-  set found {}
-  set frontier [list $iterm]
-  set seen {}
-  for {set depth 0} {$depth < 3 && [llength $found] == 0} {incr depth} {
-    set next {}
-    foreach term $frontier {
-      set net [$term getNet]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {$direction eq "forward" && ![$other isInputSignal]} continue
-        if {$direction eq "backward" && ![$other isOutputSignal]} continue
-        if {[$master isSequential] && ![string match sg13g2_slgcp* [$master getName]]} {
-          if {[string first $prefix [$inst getName]] == 0 && [$inst getName] ni $found} {
-            lappend found [$inst getName]
-          }
-        } else {
-          foreach pin [$inst getITerms] {
-            if {($direction eq "forward" && [$pin isOutputSignal]) || ($direction eq "backward" && [$pin isInputSignal])} {
-              lappend next $pin
-            }
-          }
-        }
+# Find instances by a pattern on their names, with the netlist's escapes taken off
+# Only registers are looked for, so the list of register names is built once.
+proc slice_find {pattern} {
+  if {![info exists ::slice_register_names]} {
+    set ::slice_register_names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        lappend ::slice_register_names [string map {\\ {}} [$inst getName]] [$inst getName]
       }
     }
-    set frontier $next
+  }
+  set found {}
+  foreach {plain name} $::slice_register_names {
+    if {[regexp $pattern $plain]} {
+      lappend found $name
+    }
   }
   return $found
 }
@@ -85,11 +70,12 @@ proc slice_slots {} {
     set group [expr {[string match *512x64* $master] ? "bin_read" : "broadcast"}]
 
     # Read registers under A_DOUT, even and odd bits in two rows
+    # They are found by name, so buffers that later stages add on the pins do not change the slots.
     foreach iterm [$inst getITerms] {
       if {![regexp {^A_DOUT\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
-      set registers [slice_registers $iterm forward $wrapper.]
+      set registers [slice_find "^[string map {. \\.} $wrapper]\\.rdata_q\\\[$bit\\\]\\$"]
       if {[llength $registers] != 1} {
-        puts "slices: $wrapper A_DOUT\[$bit\] meets [llength $registers] registers"
+        puts "slices: $wrapper A_DOUT\[$bit\] has [llength $registers] read registers"
         continue
       }
       set pin [$iterm getBBox]
@@ -115,12 +101,11 @@ proc slice_slots {} {
       foreach pin_entry [lsort -integer -index 0 $pins] {
         set pin [[lindex $pin_entry 1] getBBox]
         set centre [expr {$centre + ([$pin xMin] + [$pin xMax]) / 2}]
-        foreach register [slice_registers [lindex $pin_entry 1] backward [lindex [split $wrapper .] 0].] {
-          if {$register ni $registers && ![dict exists $taken $register]} {
-            lappend registers $register
-            dict set taken $register 1
-          }
-        }
+      }
+      regexp {u_bank([0-9]+)} $wrapper -> bank
+      set registers [lsort -dictionary [slice_find "^u_bins\\.bank_addr_q\\\[$bank\\\]\\\["]]
+      foreach kind {men wen ren} {
+        lappend registers {*}[slice_find "^u_bins\\.bank_${kind}_q\\\[$bank\\\]\\$"]
       }
       set centre [expr {$centre / [llength $pins]}]
       if {[llength $registers] == 0} continue
@@ -139,7 +124,7 @@ proc slice_slots {} {
 
   # Addend columns east of the bank column at mid height, bit 0 at the bottom
   set middle [expr {$lly + (($column_bottom + $column_top) / 2 - $lly) / $row * $row}]
-  set x [expr {$llx + (($column_right + 4 * $halo - $llx) / $site) * $site}]
+  set x [expr {$llx + (($column_right + round($::env(SLICE_SUM_OFFSET) * $dbu) - $llx) / $site) * $site}]
   foreach inst [$block getInsts] {
     if {[regexp $::env(SLICE_SUM_PATTERN) [string map {\\ {}} [$inst getName]] -> part bit]} {
       set column [expr {$part eq "re" ? 0 : 1}]

@@ -39,11 +39,11 @@ step model-tests python3 -m pytest -q model/test_model.py
 step vectors-rebuilt bash -c 'python3 model/tables.py && python3 model/gen_cases.py >/dev/null && git diff --exit-code --stat rtl/acq_sine_table.sv tests/cases'
 step function signoff_step build/ci/function.log run signoff/baltrum_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step xcheck scripts/xcheck.sh
-step flow-to-global-placement make ci-flow
-step equivalence make eqcheck-placed
-step scan-shift scripts/scan_shift.sh build/pnr/global_place.v build/pnr/scan_chains.txt
-step early-signoff signoff_step build/ci/early.log run signoff/baltrum_acq.toml --early build/pnr/global_place.def --out build/signoff/ci-early
-step floorplan-targets make check-floorplan PLACED_DEF=build/pnr/global_place.def
+step flow-to-detailed-placement make ci-flow
+step equivalence make equivalence-placed
+step scan-shift scripts/scan_shift.sh build/pnr/detail_place.v build/pnr/scan_chains.txt
+step early-signoff signoff_step build/ci/early.log run signoff/baltrum_acq.toml --early build/pnr/detail_place.def --out build/signoff/ci-early
+step floorplan-targets make check-floorplan PLACED_DEF=build/pnr/detail_place.def
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

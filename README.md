@@ -63,7 +63,7 @@ calls it.
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan through detailed placement into `build/pnr/`, with a timing report and a picture |
 | `make ci-flow` | the flow through global placement, with the constraint checks of every mode |
-| `make eqcheck-placed` | equivalence of the placed netlist with the RTL |
+| `make equivalence-placed` | equivalence of the placed netlist with the RTL |
 | `make check` | the landing checks |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
