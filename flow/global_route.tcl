@@ -48,14 +48,15 @@ foreach channel $channels {
 }
 
 # Keep signals out of the strip west of the column
-# Metal1 to Metal4 are blocked over the banks, so a strip open on the lower layers between the column and
-# the die edge would become a short path between channels and pack with wires. The fe_ samples cross it on
-# Metal5, which stays open.
+# Metal1 to Metal4 are blocked over the banks, so the strip between the column and the die edge would
+# become a short path between channels and pack with wires. The global router gets no capacity there on
+# Metal2 to Metal4. It is not an obstruction, which would short the ring's via stacks. The fe_ samples
+# cross the strip on Metal5, which stays open.
 set die [$block getDieArea]
-set top_bank [lindex $banks end]
+set strip [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [[lindex $banks 0] yMin]] \
+  $column_left [ord::dbu_to_microns [[lindex $banks end] yMax]]]
 foreach name {Metal2 Metal3 Metal4} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  odb::dbObstruction_create $block $layer [$die xMin] [[lindex $banks 0] yMin] [[lindex $banks 0] xMin] [$top_bank yMax]
+  set_global_routing_region_adjustment $strip -layer $name -adjustment 1.0
 }
 
 # Route, keeping the congestion of the last round

@@ -106,3 +106,39 @@ output_ns = [0.0, 10.4]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are decoded alike, and no register field uses write data bits 31 to 28"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_host_reset.stage1", "u_host_reset.stage2"]
+modes = ["func", "bist"]
+reason = "the core domain takes the bus reset through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_toggle_q", "u_regs.ack_toggle_q", "u_regs.result_toggle_q", "u_regs.result_ack_q", "u_regs.status_q"]
+reason = "command request, acknowledge and result toggles, core_ready, the busy flags and the Gray-coded phase, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_q", "u_regs.nco_step_q", "u_regs.npss_config_q", "u_regs.frame_offset_q", "u_regs.start0_q", "u_regs.start1_q", "u_regs.cell_first_q", "u_regs.cell_last_q"]
+reason = "the stalled bus holds the command and configuration from the request toggle to the acknowledge, and the core loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_error_q", "u_regs.result_kind_q", "u_peak.peak0_bin", "u_peak.peak0_angle", "u_peak.peak0_mag", "u_peak.peak1_bin", "u_peak.peak1_angle", "u_peak.peak1_mag", "u_sorter.best_valid", "u_sorter.best_cell", "u_sorter.best_phase", "u_sorter.best_comb", "u_sorter.best_score"]
+reason = "the core holds the answer and the results from its toggle until the bus side has acknowledged the copy, and the bus loads them on the synchronized toggle"
