@@ -46,13 +46,13 @@ $(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES)
 
 CORNER_INPUTS = flow/open_corners.tcl $(FLOW_SDC_FILES)
 TIMING_SETTINGS = TIMING_MODES RCX_RULES DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FAST_LIB_FILES
-$(eval $(call stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(TIMING_SETTINGS) CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW MACRO_CLOCK_MARGIN SLICE_TOLERANCE))
+$(eval $(call stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(TIMING_SETTINGS) CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW MACRO_CLOCK_MARGIN SLICE_TOLERANCE))
 
 $(eval $(call stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER MACRO_CHANNEL_C CHANNEL_MOUTH GRT_ADJUST_CHANNEL GRT_OVERFLOW_LIMIT DIODE_CELL ANTENNA_RATIO_MARGIN))
 
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_THREADS DETAIL_ROUTE_SEED
 $(eval $(call stage,detail_route,detail_route.tcl,global_route,$(CORNER_INPUTS) $(STAGE_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
-$(eval $(call stage,eco,eco.tcl,detail_route,$(CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
+$(eval $(call stage,eco,eco.tcl,detail_route,$(CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN))
 $(eval $(call stage,final,finish.tcl,eco,$(CORNER_INPUTS),$(TIMING_SETTINGS) FILL_CELLS SPEF_SCALE_SLOW SPEF_SCALE_FAST))
 
 # Stream the final layout with the kit's cell and macro layouts

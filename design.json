@@ -26,7 +26,7 @@
     {"port": "hclk", "period_ns": 20.833, "target_ns": 20.833}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "baltrum_acq_tb",
     "files": ["tb/baltrum_acq_tb.sv"],

@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
 
 # Build the trees
 # Leaves drive 8 pins at most, the fanout limit of the library, which holds for clock nets too.
+# A cluster spans CTS_CLUSTER_DIAMETER at most, because the builder does not see the banks: without the
+# bound it joined read registers of two channels into one leaf and routed it around a bank.
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew
 report_cts -out_file $::env(STAGE_DIR)/cts.tree.txt
 

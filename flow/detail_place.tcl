@@ -18,6 +18,24 @@ if {[llength $chains] > 0} {
 }
 puts "detail_place: [llength $chains] placement buffers removed"
 
+# Put a buffer at every port
+# The neighbour's drive and load then meet one known cell, and no port pin reaches logic directly.
+buffer_ports -inputs -outputs
+
+# Give the sample inputs a larger gate
+# Their pins lie on the west edge beside u_bank2, so each runs about 800 um on Metal5 to its buffer east of
+# the column. A drive-8 buffer has the gate area to keep that wire within the antenna ratio, and later
+# repairs must not size it down.
+foreach port [get_ports fe_*] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      replace_cell $inst sg13g2_buf_8
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Buffer the long nets, scan_en and the resets among them
 estimate_parasitics -placement
 repair_design

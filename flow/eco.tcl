@@ -14,11 +14,12 @@ puts "eco: before repair"
 report_scenes
 
 # Repair the last slew, setup and hold misses
-# Only new and resized cells move, and the routes of the nets they touch are made again.
+# Only new and resized cells move, and the routes of the nets they touch are made again. The extraction
+# here is nominal, and sign-off's slow corner adds 12% of capacitance, so setup is repaired with a margin.
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

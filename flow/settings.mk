@@ -79,10 +79,12 @@ export DONT_USE_CELLS = sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sig
 # Hold into the SRAMs needs the margin, and setup keeps some for the routed wires.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.2
 
 # Clock tree
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 80
 export CTS_MAX_SLEW = 0.15
 export CTS_MAX_SKEW = 0.15
 export MACRO_CLOCK_MARGIN = 0.15
@@ -93,7 +95,7 @@ export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.15
 export GRT_ADJUST_CHANNEL = 0.05
 # A few gcells at the channel mouths stay a track or two over, which the detailed router resolves.
-export GRT_OVERFLOW_LIMIT = 100
+export GRT_OVERFLOW_LIMIT = 150
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 

@@ -142,3 +142,12 @@ reason = "the stalled bus holds the command and configuration from the request t
 scheme = "qualified"
 from = ["u_regs.ack_error_q", "u_regs.result_kind_q", "u_peak.peak0_bin", "u_peak.peak0_angle", "u_peak.peak0_mag", "u_peak.peak1_bin", "u_peak.peak1_angle", "u_peak.peak1_mag", "u_sorter.best_valid", "u_sorter.best_cell", "u_sorter.best_phase", "u_sorter.best_comb", "u_sorter.best_score"]
 reason = "the core holds the answer and the results from its toggle until the bus side has acknowledged the copy, and the bus loads them on the synchronized toggle"
+
+# Planted faults that the BIST run must report
+[[fault]]
+patch = "tests/faults/bank_read_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/dline_port_b_stuck_bit.patch"
+fails = "bench:run/test=bist"

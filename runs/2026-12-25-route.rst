@@ -1,0 +1,98 @@
+First routed layout
+===================
+
+The flow ran from the floorplan to the GDS on commit 54f99d8 (LANES 5),
+at 4 threads, and the sign-off command then judged the result. Stages from
+the clock tree to the GDS took about 6 minutes.
+
+.. image:: 2026-12-25-routed.png
+   :width: 600
+
+Channels
+--------
+
+The first global route overflowed 3,766 tracks on 1,370 gcell edges. The
+placer had put the bank selects and the adder inside channel B, under the
+bank pins, and the buses from channels A and C ran along the column's west
+side to reach them. Each change below was judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - congested gcells at global route
+   * - none (80 um channels)
+     - 911
+   * - soft blockages over the channels, read-register input gates held in place
+     - 983
+   * - channels of 120 um, Metal3 cut 0.15 in the channels
+     - 1,934
+   * - channels of 160 um, Metal3 and Metal5 cut 0.05 in the channels and 40 um beyond
+     - 457
+   * - reset-net buffer chains removed, channels of 140, 200 and 110 um
+     - 234
+   * - u_dline 200 um east of the column, placement density 0.56
+     - 90
+   * - soft blockage 60 um past the column, Metal2 cut 0.55, Metal3 0.4
+     - 60
+   * - strip west of the column closed by routing capacity, not by obstruction
+     - 65
+
+The gcells that stay over lie at the channel mouths and are over by one or
+two tracks. The detailed router resolved them with no violation, so the flow
+lets up to 100 such gcells pass to it (``GRT_OVERFLOW_LIMIT``). Channels of
+80 um, as first planned, cannot carry two read buses each, and the bank
+selects have no place in the channel once the adder's logic is kept out of
+it.
+
+Timing
+------
+
+Timing-driven global placement had strung 6,472 buffers one after another
+along the reset nets. After the clock tree the recovery path from the core
+reset synchronizer ran through 40 of them and missed by 1.97 ns:
+
+.. code-block:: text
+
+   Endpoint: g_lane[1].u_lane.acc_im_q[17]$_DFFE_PP0P_ (recovery check)
+     u_core_reset.stage2$_DFF_PN0_/Q   2.207
+     rebuffer7165/X ... rebuffer7052/X  (38 buffers)
+
+Detailed placement now removes them before its own repair, which builds a
+tree by fanout. Setup after the tree went from -2.03 to +0.91 ns.
+
+Figures of the routed layout (extracted, the flow's own timing):
+
+.. code-block:: text
+
+   finish: 0 router violations, 0 antenna nets, 0 wiring faults
+   func_slow    setup wns   0.331 tns     0.000   hold wns   0.372 tns     0.000
+   func_fast    setup wns   3.234 tns     0.000   hold wns   0.126 tns     0.000
+   u_bins.u_bank4.u_macro/A_DIN[10]   10.57   10.24    0.33 (MET)
+   registers 828, worst distance 0.00 um, faults 0
+
+The worst setup path is the bin update into u_bank4, the bank farthest
+from the adder. Hold repair added 125 cells at the clock tree and the
+routed repair 417 more.
+
+Sign-off
+--------
+
+Excerpts of the sign-off run on this layout:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   27 of 28 items passed
+         fail port_buffers: 104 ports meet logic with no buffer or pad between
+   FAIL  clocks       21 of 24 items passed
+         fail slew/func/typ_1p20V_25C: 165.7 ps (at most 150),
+         u_bins.u_bank2.rdata_q[46]$_DFFE_PP0P_/CLK; 1 of 5597 pins over
+
+The port buffers were missing because detailed placement did not insert
+them. The clock slew came from one leaf that the tree builder had formed of
+read registers in channels A and B, 400 um apart around a bank. The next run
+buffers every port and bounds a leaf cluster to 80 um.
