@@ -29,8 +29,11 @@ First review
        BIST data is generated beside each macro, u_dline moved to the south
        edge, the ``fe_`` pins cross u_bank2 on Metal5, and channels are
        about 80 um with no Metal5 strap over them.
-     - global-route overflow and congestion of the first floorplan run
-       (*open*)
+     - run 2026-12-25-route: with 80 um channels the first global route
+       overflowed 3,766 tracks at the channel mouths. Channels of 140, 200
+       and 110 um with the bank selects east of the column leave about 60
+       to 150 gcells a track or two over, which the detailed router
+       resolves with no violation
    * - 2
      - ``core_rst_n`` falling 2 ns before an hclk edge let command writes in
        the next two to three hclk cycles get OKAY, and the command was lost
@@ -48,7 +51,8 @@ First review
      - ``hresetn`` resets the hclk domain directly, with its release timed
        against hclk. Only the core domain's copy is synchronized.
      - bench run ``reset_host`` (write and read-back in the first hclk cycle
-       after the release); recovery and removal in sign-off timing (*open*)
+       after the release); recovery and removal pass in sign-off's slack
+       check of the routed layout
    * - 4
      - In bist mode the unit clock gates were closed, so the read registers
        held their last value and March C- failed at its first r1 on a good
@@ -57,8 +61,9 @@ First review
      - Every clock gate's test enable includes ``bist_mode``, and each
        macro's functional clock, BIST clock and capture register share one
        gated net.
-     - bench run ``bist``; a planted stuck bit in one macro's read data
-       must fail it (*open*)
+     - bench run ``bist``; the planted faults of the sign-off configuration
+       put a stuck bit into the banks' read registers, which the ``bist``
+       run must then fail
    * - 5
      - A search started in the first cycle after a core reset read delay-line
        words that had not been written.
@@ -79,12 +84,14 @@ First review
      - minor
      - Slices are named bin read, bin sum (the registered addend), bin write
        (address and enable), broadcast and lane accumulator.
-     - slice report after routing (*open*)
+     - slice report of the routed layout in run 2026-12-25-route: 828
+       registers, worst distance 0.00 um, none out of order
    * - 8
      - The broadcast with no repeater broke the fanout limit of 8 at 8 lanes.
      - minor
      - No register stages on the broadcast, buffers allowed.
-     - electrical check of sign-off (*open*)
+     - the fanout items of sign-off's electrical check pass on the routed
+       layout (run 2026-12-25-route)
    * - 9
      - The CFO ambiguity was stated as 15 kHz, and a +12 kHz offset ended
        882 Hz off.
@@ -98,19 +105,23 @@ First review
      - Both DLY pins tied to 1 and both BIST enables raised. March C- runs
        writing through one port and reading through the other, then the
        reverse.
-     - bench run ``bist``; a planted fault on either port (*open*)
+     - bench run ``bist``; a planted fault sticks a bit of port B's read
+       register, which the ``bist`` run must then fail
    * - 11
      - The SRAM hold figures were understated (up to 1.16 ns at the slow
        corner with a 0.35 ns clock slew).
      - minor
      - The macro clock slew is held to 0.2 ns and the macro clock is planned
        early by an amount taken from the Liberty tables.
-     - hold reports at both corners after clock tree synthesis (*open*)
+     - run 2026-12-25-route: hold WNS +0.126 ns at the fast corner and
+       +0.372 ns at the slow one after routing, with 125 hold cells at the
+       clock tree; sign-off's slack check passes all 63 items
    * - 12
      - u_bank4's read bus to the adder runs about 1.33 mm, not 1.2 mm.
      - minor
      - The column is centred vertically, and the plan states 1.35 mm.
-     - placed timing report of the bin update path (*open*)
+     - run 2026-12-25-route: the bin update into u_bank4 is the worst
+       setup path of the routed layout, +0.33 ns at the slow corner
 
 Second review
 -------------

@@ -46,3 +46,35 @@ Acquisition sequence
 With ``LANES`` lanes, the sweep of all 504 cell IDs takes
 ``6 * ceil(2016 / LANES) * 132`` cycles. Limiting ``CELL_RANGE`` shortens
 it in proportion.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``baltrum_acq.gds``
+     - layout, merged with the kit's cell and SRAM layouts
+   * - ``baltrum_acq.lef``
+     - abstract, with the TopMetal1 supply straps as pins
+   * - ``baltrum_acq_slow.lib``, ``baltrum_acq_fast.lib``
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written in a
+       session with that corner alone
+   * - ``baltrum_acq.v``
+     - netlist of the routed block, with the scan chains
+   * - ``baltrum_acq_slow.spef``, ``baltrum_acq_fast.spef``
+     - extracted parasitics
+   * - ``func.sdc``, ``shift.sdc``, ``bist.sdc``, ``common.sdc``
+     - constraints by mode
+
+The slice report of the routed block is ``build/pnr/final.slices.txt``
+(``make slice-report SLICE_ODB=build/pnr/final.odb``), and the register map
+is in the interface specification.
+
+The scan chains are listed in ``build/pnr/scan_chains.txt``: chains 0 to 7
+on ``core_clk`` and chain 8 on ``hclk``, each from ``scan_in[i]`` to
+``scan_out[i]``, shifted with ``test_mode`` and ``scan_en`` high at 25 MHz.
