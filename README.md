@@ -10,78 +10,96 @@ frame-phase hypotheses at six timing combinations in five parallel lanes. An
 AHB-Lite register block reports the best two timing bins and the best four
 hypotheses, with an interrupt.
 
-<img src="runs/2026-12-25-placement.png" width="480" alt="placed layout">
+<img src="runs/2026-12-25-routed.png" width="480" alt="routed layout">
 
-The picture is the placed design of run
-[2026-12-25-placement](runs/2026-12-25-placement.rst): the bank column on
-the west edge, the RE macros on the north edge and the delay line on the
-south edge.
+The picture is the routed block of run
+[2026-12-25-route](runs/2026-12-25-route.rst): the bank column on the west
+edge, the RE macros in the north-east corner and the delay line on the south
+edge.
 
 ## Targets and results
 
-Figures come from the runs named beside them, on the commit given there.
-The block is **not signed off**: the layout has not been routed yet.
+**The block is not signed off.** The figures below come from the runs named
+beside them. The sign-off figures are from the first full sign-off run, on
+the layout of commit 54f99d8; the two checks that it failed were fixed in
+commit 44295a8, and the sign-off run of that layout is recorded in
+[runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | setup WNS +0.669 ns after placement, ideal clocks, 5% derates | [placement](runs/2026-12-25-placement.rst), 11e5196 |
-| NSSS latency | at most 345,000 cycles | 333,475 cycles (LANES 5) | bench run `workload`, 11e5196 |
-| pass-through latency | constant, at most 6 cycles | 5 cycles for every sample | bench run `passthrough`, 11e5196 |
-| size | about 33,000 cells (planned) | 55,034 cells at LANES 5, the value nearest the plan; planned size corrected | [synthesis](runs/2026-12-25-synthesis-lanes.rst), 11e5196 |
+| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | sign-off slack: 63 of 63 items pass in func, shift and bist; setup WNS +0.33 ns (slow), hold WNS +0.13 ns (fast) in the flow's own timing | [route](runs/2026-12-25-route.rst), 54f99d8 |
+| NSSS latency | at most 345,000 cycles | 333,475 cycles (LANES 5) | bench run `workload` |
+| pass-through latency | constant, at most 6 cycles | 5 cycles for every sample | bench run `passthrough` |
+| bit-exact results | against the reference model | all eleven bench runs pass on the RTL and, in sign-off's gatesim, on both netlists | sign-off, 54f99d8 |
+| size | about 33,000 cells (planned) | 55,034 cells at LANES 5, the value nearest the plan; the planned size is corrected, nothing padded or cut | [synthesis](runs/2026-12-25-synthesis-lanes.rst) |
 | outline | 53% utilization, about 1.6:1 | core 2342.88 x 1470.42 um (1.59:1) at 53.0% | [placement](runs/2026-12-25-placement.rst) |
-| bit-exact results | against the reference model | all ten bench runs pass | `signoff --only lock,design,bench`, 11e5196 |
-| slice placement | every scripted register within 5 um, in bit order | 828 registers at 0.00 um after detailed placement; not yet measured after routing | [placement](runs/2026-12-25-placement.rst) |
-| static IR drop | within 3% per rail | not yet measured | |
-| sign-off | SIGNOFF PASS at 115 MHz | not yet run past placement | |
+| slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | [route](runs/2026-12-25-route.rst) |
+| static IR drop | within 3% per rail | sign-off `ir` passes (limit 3%) | sign-off, 54f99d8 |
+| routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna nets; TopMetal2 empty | [route](runs/2026-12-25-route.rst) |
+| LVS | clean | sign-off `lvs` passes | sign-off, 54f99d8 |
+| DRC | clean, no waiver | see the run table | |
+| mutants | 26 of 30 caught | 25 of 30; the five survivors change nothing at the ports (signoff/pending) | sign-off, 54f99d8 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its test
-vectors, the full RTL at LANES 5, the testbench (ten runs, all passing), the
-constraints of the three modes, synthesis, the floorplan, power grid, scan
-swap and stitching, slice placement, global and detailed placement, the
-equivalence of the placed netlist with the RTL, the scan shift simulation
-through all nine chains, the four-state check of the control outputs, and an
-early sign-off run of the placed design (constraints and exceptions pass in
-every mode).
+Closed: the specification, interface and review table; the reference model
+and its vectors; the full RTL at LANES 5, which is frozen; the testbench with
+eleven runs; constraints of the three modes; synthesis; floorplan, power
+grid, scan swap and stitching, slice placement, placement, clock trees,
+routing, antenna repair, ECO repair, extraction, GDS and the hand-off views;
+the equivalence of the placed netlist with the RTL; the scan shift
+simulation through all nine chains; the four-state check; and the sign-off
+checks lock, design, size, bench, structure, placement, antenna, equiv,
+crossings, coverage, grid, parasitics, slack, corners, macros, exceptions,
+sdc, constrained, routing, power, ir, gatesim and lvs.
 
-Open: clock tree, routing, extraction, GDS, the hand-off views, the full
-sign-off run and IR drop. `signoff/pending` lists each open sign-off item.
+Open: the mutation bar (25 of 30, listed in `signoff/pending` with the
+reason for each survivor), and whatever the run table lists as failed or not
+yet run for the current layout.
+
+## RTL freeze
+
+The RTL is frozen at LANES 5. Synthesis gives 55,034 cells (53,223 without
+buffers and ties) and 736,849 um2 of standard cells; the eight macros take
+1,006,218 um2. At 53% utilization, with every flop at its scan-flop area,
+this gives the core of 2342.88 x 1470.42 um that `flow/outline.mk` holds.
 
 ## Building and testing
 
 The test command is `make check`. It runs the model's tests, rebuilds the
 test vectors and compares them, runs the sign-off command's function checks
 (lock, design, bench, coverage and mutants), the four-state check, the flow
-through global placement with its constraint checks, the equivalence check
-of the placed netlist, the scan shift simulation, an early sign-off run on
-the placed design and the floorplan check. `.ci/run` installs pytest and
-calls it.
+through detailed placement with its constraint checks in every mode, the
+equivalence check of the placed netlist, the scan shift simulation, an early
+sign-off run on the placed design and the floorplan check. `.ci/run` installs
+pytest and calls it.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan through detailed placement into `build/pnr/`, with a timing report and a picture |
-| `make ci-flow` | the flow through global placement, with the constraint checks of every mode |
-| `make equivalence-placed` | equivalence of the placed netlist with the RTL |
+| `make route` | clock trees, routing, ECO repair, extraction and the GDS |
+| `make views` | the hand-off views in `build/views/` |
+| `make signoff` | everything from the RTL, the project's own checks, then `signoff run` |
 | `make check` | the landing checks |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
 when the content of its inputs changes.
 
-Required tools: the sign-off command `signoff` (the project's sign-off),
-the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and
-the GDS, Verilator, Python 3 with pytest and numpy, and the IHP SG13G2 kit
+Required tools: the sign-off command `signoff`, which is the project's
+sign-off; the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst); OpenROAD and KLayout for pictures and
+the GDS; Verilator; Python 3 with pytest and numpy; and the IHP SG13G2 kit
 with the OpenROAD flow's platform views for it.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the algorithms,
-  memories, clocks, resets and modes
+  memories, clocks, resets, modes and the floorplan
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome
   of every request
 - [doc/design_review.rst](doc/design_review.rst): review findings and what
   covers them
-- [doc/integration.rst](doc/integration.rst): integration and firmware notes
+- [doc/integration.rst](doc/integration.rst): integration, firmware and
+  hand-off notes
 - [runs/index.rst](runs/index.rst): the table of runs and their records
