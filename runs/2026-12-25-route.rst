@@ -96,3 +96,44 @@ The port buffers were missing because detailed placement did not insert
 them. The clock slew came from one leaf that the tree builder had formed of
 read registers in channels A and B, 400 um apart around a bank. The next run
 buffers every port and bounds a leaf cluster to 80 um.
+
+The sign-off run took 47 minutes at 8 cores, 43 of them in the DRC decks:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2571 s
+   PASS  lvs          12 of 12 items passed, 1175 s
+   PASS  ir           2 of 2 items passed, 982 s
+   PASS  power        4 of 4 items passed, 828 s
+   PASS  gatesim      22 of 22 items passed, 983 s
+   FAIL  rtl          7 of 8 items passed
+         fail sync/hresetn: the design's JSON says "sync": true, but hresetn
+         resets registers only asynchronously
+   ERROR record       runs/signoff.csv has no row for baltrum_acq
+   figures: cell_area_um2=8.9163e+05 power_mw=42.309 setup_slack_ns=0.34068
+            hold_slack_ns=0.086504 wire_length_um=3.4051e+06
+   SIGNOFF FAIL baltrum_acq (not signed off): 25 passed; failed: rtl, clocks,
+   electrical, record; open: mutants
+
+The design file had described ``hresetn`` as a synchronous reset; the RTL
+uses it as an asynchronous one whose release the fabric times, and the file
+now says so. The record of figures is written by a run with ``--record``.
+
+Rerun on commit 44295a8
+-----------------------
+
+With the port buffers and the bounded clock clusters, the routed layout
+passes the three checks that had failed or moved:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       24 of 24 items passed
+   figures: period_ns=8.695 setup_slack_ns=0.38291 hold_slack_ns=0.12591
+
+Global route on this layout left 147 gcells a track or two over, against 65
+on the first; the count moves with small changes to placement, and the
+detailed router resolved both with no violation. Two fe_ nets broke the
+antenna rule while repair could size their port buffers down to drive 1;
+those buffers are now held at drive 8.

@@ -36,3 +36,21 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0.0994 (placement)
      - not run
      - 736,849 (synthesis)
+   * - :doc:`2026-12-25-route`
+     - 54f99d8
+     - GDS, full sign-off run
+     - +0.341 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 65 gcells at global route, 0 after routing
+     - 0 (router and sign-off DRC)
+     - 891,630 (sign-off)
+   * - :doc:`2026-12-25-route` (rerun)
+     - 44295a8
+     - GDS, sign-off clocks, electrical and slack
+     - +0.383
+     - 0
+     - +0.126 (fast)
+     - 147 gcells at global route, 0 after routing
+     - 0 (router)
+     - 
