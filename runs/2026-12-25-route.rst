@@ -137,3 +137,22 @@ on the first; the count moves with small changes to placement, and the
 detailed router resolved both with no violation. Two fe_ nets broke the
 antenna rule while repair could size their port buffers down to drive 1;
 those buffers are now held at drive 8.
+
+Placed timing of the final floorplan
+------------------------------------
+
+The taller column moves u_bank0 and u_bank4 farther from the adder. The
+placed timing report of the final floorplan, before any timing repair, with
+ideal clocks and 5% derates, reads:
+
+.. code-block:: text
+
+   worst slack max -1.640
+   tns max -125.550
+   u_bins.u_bank3.u_macro/A_DIN[22]   9.10   10.74   -1.64 (VIOLATED)
+   u_bins.u_bank4.u_macro/A_DIN[22]   9.14   10.71   -1.58 (VIOLATED)
+
+The flow repairs timing first at the clock tree, where setup is +0.91 ns,
+and sign-off of the routed layout gives +0.383 ns. The placement stage alone
+does not meet the -0.43 ns mark on this floorplan; with the first floorplan
+of 80 um channels it read +0.669 ns.
