@@ -54,3 +54,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 147 gcells at global route, 0 after routing
      - 0 (router)
      - 
+   * - :doc:`2026-12-25-signoff`
+     - b032d17, then 3cfd503
+     - clean-checkout ``make signoff``
+     - +0.383 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 887,779 (sign-off)

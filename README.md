@@ -19,26 +19,29 @@ edge.
 
 ## Targets and results
 
-**The block is not signed off.** The figures below come from the runs named
-beside them. The sign-off figures are from the first full sign-off run, on
-the layout of commit 54f99d8; the two checks that it failed were fixed in
-commit 44295a8, and the sign-off run of that layout is recorded in
-[runs/index.rst](runs/index.rst).
+**The block is not signed off.** The sign-off command's verdict on the
+routed block is open: every check passes except the mutation bar, which the
+testbench meets 25 of 30 times against 26, and which stands in
+`signoff/pending` with the reason for each survivor. The figures come from
+the sign-off run of a clean checkout recorded in
+[runs/2026-12-25-signoff.rst](runs/2026-12-25-signoff.rst) (layout of commit
+44295a8, unchanged since), unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | sign-off slack: 63 of 63 items pass in func, shift and bist; setup WNS +0.33 ns (slow), hold WNS +0.13 ns (fast) in the flow's own timing | [route](runs/2026-12-25-route.rst), 54f99d8 |
-| NSSS latency | at most 345,000 cycles | 333,475 cycles (LANES 5) | bench run `workload` |
+| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup slack +0.383 ns, hold slack +0.126 ns; 63 of 63 slack items pass in func, shift and bist at the slow, typical and fast corners | sign-off |
+| NSSS latency | at most 345,000 cycles | 333,477 cycles (LANES 5) | bench run `workload`, goal passes |
 | pass-through latency | constant, at most 6 cycles | 5 cycles for every sample | bench run `passthrough` |
-| bit-exact results | against the reference model | all eleven bench runs pass on the RTL and, in sign-off's gatesim, on both netlists | sign-off, 54f99d8 |
-| size | about 33,000 cells (planned) | 55,034 cells at LANES 5, the value nearest the plan; the planned size is corrected, nothing padded or cut | [synthesis](runs/2026-12-25-synthesis-lanes.rst) |
+| bit-exact results | against the reference model | all eleven bench runs pass on the RTL, and on the synthesized and final netlists from random and all-ones starts | sign-off bench, gatesim |
+| size | about 33,000 cells (planned) | 55,026 cells at LANES 5, the value nearest the plan; the planned size is corrected, nothing padded or cut | [synthesis](runs/2026-12-25-synthesis-lanes.rst) |
 | outline | 53% utilization, about 1.6:1 | core 2342.88 x 1470.42 um (1.59:1) at 53.0% | [placement](runs/2026-12-25-placement.rst) |
 | slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | [route](runs/2026-12-25-route.rst) |
-| static IR drop | within 3% per rail | sign-off `ir` passes (limit 3%) | sign-off, 54f99d8 |
-| routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna nets; TopMetal2 empty | [route](runs/2026-12-25-route.rst) |
-| LVS | clean | sign-off `lvs` passes | sign-off, 54f99d8 |
-| DRC | clean, no waiver | see the run table | |
-| mutants | 26 of 30 caught | 25 of 30; the five survivors change nothing at the ports (signoff/pending) | sign-off, 54f99d8 |
+| static IR drop | within 3% per rail | 0.07% (0.87 mV) | sign-off `ir`, route record |
+| power | (reported) | 42.9 mW on the workload run | sign-off `power` |
+| routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna nets, TopMetal2 empty | sign-off `routing`, `antenna`, own check |
+| DRC and LVS | clean, no waiver | both pass | sign-off `drc`, `lvs` |
+| clock slew | 150 ps at typical on clock pins (sign-off) | 24 of 24 clock items pass | sign-off `clocks` |
+| mutants | 26 of 30 caught | 25 of 30 (open) | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -47,22 +50,29 @@ and its vectors; the full RTL at LANES 5, which is frozen; the testbench with
 eleven runs; constraints of the three modes; synthesis; floorplan, power
 grid, scan swap and stitching, slice placement, placement, clock trees,
 routing, antenna repair, ECO repair, extraction, GDS and the hand-off views;
-the equivalence of the placed netlist with the RTL; the scan shift
-simulation through all nine chains; the four-state check; and the sign-off
-checks lock, design, size, bench, structure, placement, antenna, equiv,
-crossings, coverage, grid, parasitics, slack, corners, macros, exceptions,
-sdc, constrained, routing, power, ir, gatesim and lvs.
+the project's own checks (scan shift through all nine chains, four-state
+check of the control outputs, slice report, clock report, TopMetal2 check,
+constraint and floorplan checks); and every sign-off check but one.
 
-Open: the mutation bar (25 of 30, listed in `signoff/pending` with the
-reason for each survivor), and whatever the run table lists as failed or not
-yet run for the current layout.
+Open:
+
+- The mutation bar: 25 of 30 drawn mutants are caught, against 26. The five
+  survivors change nothing that a port shows; `signoff/pending` gives the
+  reason for each.
+- Capture-mode scan patterns are not generated, so the observation
+  registers of the bin adder and the functional clock-gate enables are
+  shown to shift but not tested in capture.
+- The placement stage alone reads -1.64 ns before timing repair on the final
+  floorplan; timing is repaired from the clock-tree stage on (see the route
+  record).
 
 ## RTL freeze
 
-The RTL is frozen at LANES 5. Synthesis gives 55,034 cells (53,223 without
-buffers and ties) and 736,849 um2 of standard cells; the eight macros take
-1,006,218 um2. At 53% utilization, with every flop at its scan-flop area,
-this gives the core of 2342.88 x 1470.42 um that `flow/outline.mk` holds.
+The RTL is frozen at LANES 5. Synthesis gives 55,034 cells by its own count
+(sign-off counts 55,026), 53,223 of them without buffers and ties, and
+736,849 um2 of standard cells. The eight macros take 1,006,218 um2. At 53%
+utilization, with every flop at its scan-flop area, this gives the core of
+2342.88 x 1470.42 um that `flow/outline.mk` holds.
 
 ## Building and testing
 
