@@ -24,11 +24,12 @@ First review
        column: a 60 um channel gives about 213 tracks eastward, and channel B
        needed 232 (374 with BIST buses).
      - serious
-     - The pair select sits in the channel after the read registers, so one
-       read bus, one write bus and one address group leave each channel.
-       BIST data is generated beside each macro, u_dline moved to the south
-       edge, the ``fe_`` pins cross u_bank2 on Metal5, and channels are
-       about 80 um with no Metal5 strap over them.
+     - BIST data is generated beside each macro, u_dline moved to the south
+       edge, the ``fe_`` pins cross u_bank2 on Metal5, and no Metal5 strap
+       runs over a channel. The plan's pair select in the channel did not
+       survive placement: only the slice registers and their gates stay in
+       a channel, so each pair's channel carries two read buses, and the
+       channels are 140, 200 and 110 um instead of 80 um.
      - run 2026-12-25-route: with 80 um channels the first global route
        overflowed 3,766 tracks at the channel mouths. Channels of 140, 200
        and 110 um with the bank selects east of the column leave about 60
