@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(realpath "$1")
 include=$(realpath "$2")
 shift 2
-work=${SCAN_SHIFT_WORK:-/var/cache/baltrum-scan}
+work=${SCAN_SHIFT_WORK:-$root/build/scan_shift}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$work"

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${XCHECK_WORK:-/var/cache/baltrum-xcheck}
+work=${XCHECK_WORK:-$root/build/xcheck}
 seed=${XCHECK_SEED:-1}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
