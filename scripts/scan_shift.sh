@@ -15,7 +15,7 @@ else
   netlist=build/pnr/global_place.v
 fi
 report=${2:-build/pnr/scan_chains.txt}
-work=${SCAN_SHIFT_WORK:-/var/cache/baltrum-scan}
+work=${SCAN_SHIFT_WORK:-$PWD/build/scan_shift}
 export SCAN_SHIFT_WORK=$work
 
 for file in "$netlist" "$report"; do
