@@ -347,6 +347,11 @@ runs on all eight macros at once. ``bist_done`` rises within 16,000 cycles
 and then holds, with ``bist_fail`` high if any read mismatched. The bus and
 the samples are not used in bist mode.
 
+BIST can also be started without a reset: raising ``bist_mode`` while the
+core is out of reset and idle starts it within a few cycles, and
+``bist_fail`` then reports that run alone, whatever functional traffic came
+before. The memories' contents are lost.
+
 Test mode
 ---------
 

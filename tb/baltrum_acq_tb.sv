@@ -1050,6 +1050,27 @@ module baltrum_acq_tb;
     read_status(status);
     check_true("acquire: STATUS after done", status[ST_NPSS_VALID] && status[ST_NSSS_VALID] && status[2:1] == 2'b00,
                $sformatf("0x%08h", status));
+
+    phase("BIST raised on the idle core after the sweep, with no reset");
+    bist_from_idle("acquire");
+  endtask
+
+  // BIST raised on an idle core after functional traffic, with no reset between
+  task automatic bist_from_idle(string label);
+    longint raised;
+    longint cycles;
+    @(negedge core_clk);
+    bist_mode = 1'b1;
+    raised = core_cycle;
+    while (bist_done !== 1'b1 && core_cycle - raised < BIST_LIMIT + 10)
+      @(posedge core_clk);
+    cycles = core_cycle - raised;
+    check_true({label, ": bist_done from an idle core within 16,000 cycles"}, bist_done === 1'b1 && cycles <= BIST_LIMIT,
+               $sformatf("bist_done %b after %0d core cycles", bist_done, cycles));
+    check_true({label, ": bist_fail after functional traffic"}, bist_fail === 1'b0, $sformatf("bist_fail %b", bist_fail));
+    @(negedge core_clk);
+    bist_mode = 1'b0;
+    repeat (4) @(posedge core_clk);
   endtask
 
   // run: passthrough
