@@ -63,3 +63,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 after routing
      - 0 (sign-off DRC)
      - 887,779 (sign-off)
+   * - :doc:`2026-12-25-signoff` (pass)
+     - 546c87c
+     - ``make signoff``: SIGNOFF PASS
+     - +0.383 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 887,779 (sign-off)

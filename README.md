@@ -19,13 +19,12 @@ edge.
 
 ## Targets and results
 
-**The block is not signed off.** The sign-off command's verdict on the
-routed block is open: every check passes except the mutation bar, which the
-testbench meets 25 of 30 times against 26, and which stands in
-`signoff/pending` with the reason for each survivor. The figures come from
-the sign-off run of a clean checkout recorded in
-[runs/2026-12-25-signoff.rst](runs/2026-12-25-signoff.rst) (layout of commit
-44295a8, unchanged since), unless another run is named.
+**The block is signed off.** `make signoff` from a clean checkout rebuilt
+the block and ended with `SIGNOFF PASS` on commit 546c87c: 30 checks
+passed, and lock, frozen, rebuilt and levels had nothing to judge there
+(lock passes in the working tree and in CI). The figures come from that run,
+recorded in [runs/2026-12-25-signoff.rst](runs/2026-12-25-signoff.rst),
+unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,15 +32,16 @@ the sign-off run of a clean checkout recorded in
 | NSSS latency | at most 345,000 cycles | 333,477 cycles (LANES 5) | bench run `workload`, goal passes |
 | pass-through latency | constant, at most 6 cycles | 5 cycles for every sample | bench run `passthrough` |
 | bit-exact results | against the reference model | all eleven bench runs pass on the RTL, and on the synthesized and final netlists from random and all-ones starts | sign-off bench, gatesim |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off `mutants` |
 | size | about 33,000 cells (planned) | 55,026 cells at LANES 5, the value nearest the plan; the planned size is corrected, nothing padded or cut | [synthesis](runs/2026-12-25-synthesis-lanes.rst) |
 | outline | 53% utilization, about 1.6:1 | core 2342.88 x 1470.42 um (1.59:1) at 53.0% | [placement](runs/2026-12-25-placement.rst) |
-| slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | [route](runs/2026-12-25-route.rst) |
-| static IR drop | within 3% per rail | 0.07% (0.87 mV) | sign-off `ir`, route record |
+| slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | slice report |
+| static IR drop | within 3% per rail | 0.07% (0.87 mV) | sign-off `ir`, [route](runs/2026-12-25-route.rst) |
 | power | (reported) | 42.9 mW on the workload run | sign-off `power` |
 | routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna nets, TopMetal2 empty | sign-off `routing`, `antenna`, own check |
 | DRC and LVS | clean, no waiver | both pass | sign-off `drc`, `lvs` |
 | clock slew | 150 ps at typical on clock pins (sign-off) | 24 of 24 clock items pass | sign-off `clocks` |
-| mutants | 26 of 30 caught | 25 of 30 (open) | sign-off `mutants` |
+| scan | every chain shifts | 9 chains (8 x 650 flops on core_clk, 448 on hclk) shift at their lengths | own scan shift simulation |
 
 ## What is closed and what is open
 
@@ -52,19 +52,19 @@ grid, scan swap and stitching, slice placement, placement, clock trees,
 routing, antenna repair, ECO repair, extraction, GDS and the hand-off views;
 the project's own checks (scan shift through all nine chains, four-state
 check of the control outputs, slice report, clock report, TopMetal2 check,
-constraint and floorplan checks); and every sign-off check but one.
+constraint and floorplan checks); and every sign-off check. `signoff/` has
+no pending list.
 
-Open:
+Open, and not covered by a sign-off check:
 
-- The mutation bar: 25 of 30 drawn mutants are caught, against 26. The five
-  survivors change nothing that a port shows; `signoff/pending` gives the
-  reason for each.
 - Capture-mode scan patterns are not generated, so the observation
   registers of the bin adder and the functional clock-gate enables are
   shown to shift but not tested in capture.
 - The placement stage alone reads -1.64 ns before timing repair on the final
   floorplan; timing is repaired from the clock-tree stage on (see the route
   record).
+- Four mutants of the full draw survive, each with no effect at a port (see
+  the sign-off record).
 
 ## RTL freeze
 
