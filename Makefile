@@ -135,21 +135,31 @@ clock-report: $(STAGE_DIR)/final.stamp
 check-tm2: $(STAGE_DIR)/gds.stamp
 	$(PYTHON_EXE) scripts/check_tm2.py $(STAGE_DIR)/final.gds --top $(DESIGN)
 
-# Hand-off views: abstract, Liberty at both corners, netlist, parasitics, constraints and layout
+# Hand-off views for the modem top, in one folder
+# Each Liberty view is written in a session of its own, since a session with both corners gives the fast view the
+# slow corner's least clock period.
 VIEW_DIR = build/views
 export VIEW_DIR
+VIEW_SDC = constraints/func.sdc
+export VIEW_SDC
+VIEW_LOGS = $(VIEW_DIR)/logs
 views: $(STAGE_DIR)/gds.stamp
-	mkdir -p $(VIEW_DIR)
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_LOGS)
 	for corner in slow fast; do \
+	  start=$$SECONDS; \
 	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb LIB_CORNERS=$$corner \
-	    $(call pnr_stage,flow/views.tcl,$(STAGE_DIR)/views_$$corner.log) > /dev/null || exit 1; \
+	    $(call pnr_stage,flow/views.tcl,$(VIEW_LOGS)/views_$$corner.log) > /dev/null || exit 1; \
+	  echo "views: $$corner Liberty in $$((SECONDS - start)) s"; \
 	done
+	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(STAGE_DIR)/final_pg.v $(VIEW_DIR)/$(DESIGN)_pg.v
 	cp $(STAGE_DIR)/final.slow.spef $(VIEW_DIR)/$(DESIGN)_slow.spef
 	cp $(STAGE_DIR)/final.fast.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
-	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
 	cp constraints/*.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
+	cd $(VIEW_DIR) && find . -type f ! -path './logs/*' ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
+	ls -lR $(VIEW_DIR)
 
 # Rebuild everything from the RTL and sign it off
 signoff:
