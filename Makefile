@@ -152,6 +152,9 @@ views: $(STAGE_DIR)/gds.stamp
 	    $(call pnr_stage,flow/views.tcl,$(VIEW_LOGS)/views_$$corner.log) > /dev/null || exit 1; \
 	  echo "views: $$corner Liberty in $$((SECONDS - start)) s"; \
 	done
+	STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SCAN_CHAIN_LIST=$(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
+	  $(call pnr_stage,scripts/scan_chains.tcl,$(VIEW_LOGS)/scan_chains.log) > /dev/null
+	tail -1 $(VIEW_LOGS)/scan_chains.log
 	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
 	cp $(STAGE_DIR)/final_pg.v $(VIEW_DIR)/$(DESIGN)_pg.v
