@@ -143,9 +143,10 @@ export VIEW_DIR
 VIEW_SDC = constraints/func.sdc
 export VIEW_SDC
 VIEW_LOGS = $(VIEW_DIR)/logs
+SLICE_SETTINGS = MACRO_HALO SLICE_TOLERANCE SLICE_SUM_OFFSET SLICE_SUM_PATTERN SLICE_LANE_PATTERN SLICE_LANE_ROWS
 views: $(STAGE_DIR)/gds.stamp
 	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_LOGS)
+	mkdir -p $(VIEW_LOGS) $(VIEW_DIR)/slices
 	for corner in slow fast; do \
 	  start=$$SECONDS; \
 	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb LIB_CORNERS=$$corner \
@@ -155,6 +156,11 @@ views: $(STAGE_DIR)/gds.stamp
 	STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SCAN_CHAIN_LIST=$(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
 	  $(call pnr_stage,scripts/scan_chains.tcl,$(VIEW_LOGS)/scan_chains.log) > /dev/null
 	tail -1 $(VIEW_LOGS)/scan_chains.log
+	STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SLICE_REPORT=$(VIEW_DIR)/slices/$(DESIGN)_slices.txt \
+	  $(call pnr_stage,flow/slice_report.tcl,$(VIEW_LOGS)/slice_report.log) > /dev/null
+	tail -1 $(VIEW_DIR)/slices/$(DESIGN)_slices.txt
+	cp flow/slice_report.tcl flow/slice_slots.tcl flow/open.tcl $(VIEW_DIR)/slices/
+	printf "export %s='%s'\n" $(foreach v,$(SLICE_SETTINGS),'$(v)' '$($(v))') > $(VIEW_DIR)/slices/settings.sh
 	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
 	cp $(STAGE_DIR)/final_pg.v $(VIEW_DIR)/$(DESIGN)_pg.v
