@@ -161,6 +161,8 @@ views: $(STAGE_DIR)/gds.stamp
 	tail -1 $(VIEW_DIR)/slices/$(DESIGN)_slices.txt
 	cp flow/slice_report.tcl flow/slice_slots.tcl flow/open.tcl $(VIEW_DIR)/slices/
 	printf "export %s='%s'\n" $(foreach v,$(SLICE_SETTINGS),'$(v)' '$($(v))') > $(VIEW_DIR)/slices/settings.sh
+	$(PYTHON) scripts/register_map.py doc/interface.rst --parameters $(SYNTH_DIR)/parameters.txt \
+	  --output $(VIEW_DIR)/$(DESIGN)_registers.csv
 	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
 	cp $(STAGE_DIR)/final_pg.v $(VIEW_DIR)/$(DESIGN)_pg.v
