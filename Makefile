@@ -12,7 +12,7 @@ export STAGE_DIR
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: synth outline floorplan place route views signoff clock-report check-tm2 ci-flow constraint-check equivalence-placed check-floorplan slice-report FORCE
+.PHONY: synth outline floorplan place route views check-views signoff clock-report check-tm2 ci-flow constraint-check equivalence-placed check-floorplan slice-report FORCE
 FORCE:
 
 # Freeze the outline from the first synthesis with scan flops
@@ -172,12 +172,35 @@ views: $(STAGE_DIR)/gds.stamp
 	cd $(VIEW_DIR) && find . -type f ! -path './logs/*' ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	ls -lR $(VIEW_DIR)
 
+# Hold each Liberty view to the block's own port timing at its corner
+# Both sides are timed alike, the block with its parasitics and the view inside a wrapper. The tolerance covers the
+# long read-data paths, which come out up to 6.5 ps apart in a good view, and the block's least clock period, which
+# the timer gives to 0.01 ns.
+CHECK_VIEW_DIR ?= $(VIEW_DIR)
+VIEW_CHECK_DIR ?= $(VIEW_DIR)/check
+VIEW_TOLERANCE_PS = 10
+check-views:
+	mkdir -p $(VIEW_CHECK_DIR)
+	for corner in slow fast; do \
+	  mkdir -p $(VIEW_CHECK_DIR)/$$corner; \
+	  rm -f $(VIEW_CHECK_DIR)/$$corner/*.tsv; \
+	  echo "check views: $$corner block and $(CHECK_VIEW_DIR)/$(DESIGN)_$$corner.lib"; \
+	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb LIB_CORNERS=$$corner PORT_TIMING_DIR=$(VIEW_CHECK_DIR)/$$corner \
+	    $(call pnr_stage,scripts/port_timing.tcl,$(VIEW_CHECK_DIR)/$$corner/block.log) > /dev/null || exit 1; \
+	  LIB_CORNERS=$$corner PORT_TIMING_DIR=$(VIEW_CHECK_DIR)/$$corner PORT_TIMING_VIEW=$(CHECK_VIEW_DIR)/$(DESIGN)_$$corner.lib \
+	    $(call pnr_stage,scripts/port_timing.tcl,$(VIEW_CHECK_DIR)/$$corner/view.log) > /dev/null || exit 1; \
+	done
+	set -o pipefail; $(PYTHON) scripts/check_liberty.py --tolerance $(VIEW_TOLERANCE_PS) \
+	  $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner)/block.tsv $(VIEW_CHECK_DIR)/$(corner)/view.tsv) \
+	  | tee $(VIEW_CHECK_DIR)/check_views.txt
+
 # Rebuild everything from the RTL and sign it off
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) route
 	$(MAKE) views
+	$(MAKE) check-views
 	$(MAKE) slice-report SLICE_ODB=$(STAGE_DIR)/final.odb
 	$(MAKE) clock-report
 	$(MAKE) check-tm2
