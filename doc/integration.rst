@@ -50,7 +50,8 @@ it in proportion.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views/``:
+``make views`` writes everything that the modem top takes from the routed
+block into ``build/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -61,20 +62,85 @@ Hand-off views
      - layout, merged with the kit's cell and SRAM layouts
    * - ``baltrum_acq.lef``
      - abstract, with the TopMetal1 supply straps as pins
-   * - ``baltrum_acq_slow.lib``, ``baltrum_acq_fast.lib``
-     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written in a
-       session with that corner alone
    * - ``baltrum_acq.v``
      - netlist of the routed block, with the scan chains
+   * - ``baltrum_acq_pg.v``
+     - the same netlist with supply pins and without fill cells
+   * - ``baltrum_acq_scan_chains.txt``
+     - each scan chain's ports, clock and length, and its registers in
+       order from ``scan_in`` to ``scan_out``
+   * - ``baltrum_acq_slow.lib``, ``baltrum_acq_fast.lib``
+     - timing models of the functional mode at 1.08 V, 125 C and
+       1.32 V, -40 C
    * - ``baltrum_acq_slow.spef``, ``baltrum_acq_fast.spef``
-     - extracted parasitics
+     - extracted parasitics of each corner
    * - ``func.sdc``, ``shift.sdc``, ``bist.sdc``, ``common.sdc``
-     - constraints by mode
+     - sign-off constraints by mode (each mode file sources
+       ``common.sdc``)
+   * - ``slices/baltrum_acq_slices.txt``
+     - slice report of the routed block: slot, place and distance of every
+       scripted register
+   * - ``slices/slice_report.tcl``, ``slice_slots.tcl``, ``open.tcl``,
+       ``settings.sh``
+     - the script that writes the slice report and the settings it reads
+   * - ``baltrum_acq_registers.csv``
+     - register map, generated from the table in the interface
+       specification, with the indexed registers written out and the ID
+       reset at the built lane count
+   * - ``SHA256SUMS``
+     - checksums of the files above
+   * - ``logs/``
+     - logs of the sessions that wrote the views
 
-The slice report of the routed block is ``build/pnr/final.slices.txt``
-(``make slice-report SLICE_ODB=build/pnr/final.odb``), and the register map
-is in the interface specification.
-
-The scan chains are listed in ``build/pnr/scan_chains.txt``: chains 0 to 7
-on ``core_clk`` and chain 8 on ``hclk``, each from ``scan_in[i]`` to
+The scan chains are chains 0 to 7 on ``core_clk`` (650 registers each) and
+chain 8 on ``hclk`` (448 registers), each from ``scan_in[i]`` to
 ``scan_out[i]``, shifted with ``test_mode`` and ``scan_en`` high at 25 MHz.
+The list is traced through the buffers and inverter pairs that repair put
+into the chains, and its lengths and end registers must agree with those of
+the stitching.
+
+``common.sdc`` sources ``/opt/signoff/sdc.tcl``, which belongs to the
+sign-off command, for its port budgets. Your timer needs that file to read
+the constraints as they are.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written in a timer session with its corner alone, from
+``func.sdc`` read without the neighbours' driving cells. A session with both
+corners gave the fast view the slow corner's least clock period. The views
+carry their setup and hold checks derated by the constraints' 5% OCV, and
+their delays without it, so a top that derates its cells by the same 5% reads
+the times of a flat analysis. Each view also gives the least period of
+``core_clk`` and ``hclk`` from the block's own paths.
+
+The views leave out the constraints' exceptions that name an endpoint
+(``-to``). ``hresetn`` therefore carries setup and hold checks to
+``core_clk``, although the block's constraints bound it as a wire into the
+core's reset synchronizer with no hold check. Give it the same exception at
+the top.
+
+``make check-views`` times the block with its parasitics and each view
+inside a wrapper of the same ports, alike: without driving cells and
+uncertainty, with the 5% derate and 10 fF on the outputs. It fails if a
+figure differs by more than 10 ps or is missing on one side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ports
+   * - setup and hold to ``core_clk``
+     - ``fe_re[0]``
+   * - clock to output, late and early, from ``core_clk``
+     - ``dm_re[0]``
+   * - clock to output, late and early, from ``hclk``
+     - ``ahb_hrdata[0]``
+   * - least period
+     - ``core_clk``, ``hclk``
+
+The views of this layout agree within 4.7 ps at these ports. Other read-data bits come out
+up to 6.5 ps apart, and the timer gives the block's least period to 0.01 ns,
+which sets the tolerance. The table goes to
+``build/views/check/check_views.txt``. To check views from another folder,
+give ``CHECK_VIEW_DIR`` and ``VIEW_CHECK_DIR``.

@@ -90,6 +90,7 @@ pytest and calls it.
 | `make place` | floorplan through detailed placement into `build/pnr/`, with a timing report and a picture |
 | `make route` | clock trees, routing, ECO repair, extraction and the GDS |
 | `make views` | the hand-off views in `build/views/` |
+| `make check-views` | the Liberty views against the block's own port timing |
 | `make signoff` | everything from the RTL, the project's own checks, then `signoff run` |
 | `make check` | the landing checks |
 
