@@ -72,3 +72,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 after routing
      - 0 (sign-off DRC)
      - 887,779 (sign-off)
+   * - :doc:`2026-12-25-views`
+     - 44d489a
+     - hand-off views and their check
+     - +0.371
+     - 0
+     - +0.120 (fast)
+     - 
+     - 
+     - 

@@ -1,0 +1,101 @@
+Hand-off views
+==============
+
+``make views`` and ``make check-views`` ran on commit 44d489a against the
+routed build of commit a6b6789 (LANES 5), at 4 threads. Every layout stage
+was up to date, so the views were written from the signed-off layout
+unchanged. ``make views`` took 17 s, of which the slow Liberty view took 6 s
+and the fast one 5 s, each in a session of its own. ``make check-views``
+took 7 s and passed all 28 figures.
+
+.. code-block:: text
+
+   views: slow Liberty in 6 s
+   views: fast Liberty in 5 s
+   scan chains: 9 chains written to build/views/baltrum_acq_scan_chains.txt
+   registers 828, worst distance 0.00 um, faults 0
+   register map: 22 registers written to build/views/baltrum_acq_registers.csv
+   slow   clock_to_output_max  ahb_hrdata[0]  rise    5.1082    5.1126     4.46
+   slow   minimum_period       core_clk       -       8.3200    8.3241     4.14
+   check views: tolerance 10 ps
+   28 passed, 0 failed
+
+Driving cells and corners
+-------------------------
+
+The views had been written with all three modes loaded, and the fast view
+took its nominal temperature from the SRAMs' library (-55 C). Each view is
+now written from ``func.sdc`` alone, read without ``set_driving_cell``, and
+the fast view states -40 C. Its tables are unchanged.
+
+With the driving cells left in, the timer wrote both views byte for byte as
+without them, although the clock network delay to ``dm_re[0]`` in that
+session grew from 1.987 to 2.072 ns. Its model starts every arc at the port,
+so the check cannot fail on such a view here. It does fail on the two kinds
+of bad view that could be made:
+
+- A fast view written in a session with both corners loaded carries the slow
+  corner's least clock periods. Its port arcs are right.
+- OpenROAD's model of the slow corner, written with the driving cells, adds
+  the clock ports' drivers to every clock-to-output arc, 76 to 84 ps from
+  ``core_clk`` and 169 to 186 ps from ``hclk``. Its model differs from the
+  block by 44 to 1,995 ps even without them, most on the early arcs of
+  ``ahb_hrdata[0]``, and it gives no least period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views checked
+     - largest difference (ps)
+     - result
+   * - ``make views``
+     - 4.6 (``ahb_hrdata[0]``, late, slow)
+     - 28 passed, 0 failed
+   * - driving cells in, same timer
+     - 4.6 (files identical)
+     - 28 passed, 0 failed
+   * - fast view from a session with both corners
+     - 4,834 (least period of ``core_clk``)
+     - 26 passed, 2 failed
+   * - OpenROAD, slow, driving cells in
+     - 2,163 (``ahb_hrdata[0]``, early, fall)
+     - 14 passed, 14 failed
+   * - OpenROAD, slow, driving cells out
+     - 1,995 (``ahb_hrdata[0]``, early, fall)
+     - 14 passed, 14 failed
+
+.. code-block:: text
+
+   fast   minimum_period       core_clk       -       3.4900    8.3241  4834.14  FAIL
+   fast   minimum_period       hclk           -       2.5800    5.9166  3336.59  FAIL
+   26 passed, 2 failed
+
+   slow   clock_to_output_max  dm_re[0]       rise    3.4518    3.5912   139.34  FAIL
+   FAIL: slow minimum_period core_clk - is measured on one side only
+   14 passed, 14 failed
+
+Tolerance
+---------
+
+Over 220 figures, 110 at each corner (four ``fe_re`` bits, every ``dm_re``
+bit, eleven ``ahb_hrdata`` bits and the two least periods), the good views
+came within 6.5 ps of the block. The largest differences are on the late read-data paths at the slow
+corner, which are about 5 ns long. The block's least period is printed to
+0.01 ns. The tolerance is therefore 10 ps, well under the 76 ps and more that
+the drivers put into OpenROAD's model, and the nanoseconds of a wrong corner.
+
+The scan chain list was seen to stop on a stitching report with one length
+changed (chain 3 traced as 650 registers, stitched as 649), and the register
+map on a table with two registers at one offset.
+
+Open
+----
+
+- The check covers three ports and the two least periods. Other ports, the
+  abstract, the GDS and the parasitics were not compared, only copied.
+- The block side and the wrapper side are timed by the same timer that
+  writes the views.
+- ``hresetn`` has setup and hold arcs to ``core_clk`` in the views, because
+  they leave out the exceptions with ``-to``. The integration notes say so.
+- No view of the shift or BIST mode is written, and no top has read these
+  views yet.
