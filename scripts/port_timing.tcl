@@ -40,6 +40,9 @@ if {[info exists ::env(PORT_TIMING_VIEW)]} {
   foreach clock $clocks {
     set start [string first "pin(\"$clock\")" $text]
     set end [string first "pin(" $text [expr {$start + 1}]]
+    if {$end < 0} {
+      set end [string length $text]
+    }
     if {$start >= 0 && [regexp {timing_type : minimum_period;[^\}]*values\("([-0-9.eE]+)"\)} \
         [string range $text $start $end] -> value]} {
       dict set periods $clock $value
