@@ -66,3 +66,8 @@ output_ns = [0.0, 10.4]
 [[goal]]
 figure = "bench_nsss_latency_cycles"
 max = 345000
+
+# outline fixed at RTL freeze: 53% utilization, die 2383.20 x 1515.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 3612500
