@@ -145,9 +145,9 @@ reason = "the core holds the answer and the results from its toggle until the bu
 
 # Planted faults that the BIST run must report
 [[fault]]
-patch = "tests/faults/bank_read_stuck_bit.patch"
+patch = "tests/cases/faults/bank_read_stuck_bit.patch"
 fails = "bench:run/test=bist"
 
 [[fault]]
-patch = "tests/faults/dline_port_b_stuck_bit.patch"
+patch = "tests/cases/faults/dline_port_b_stuck_bit.patch"
 fails = "bench:run/test=bist"
