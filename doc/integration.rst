@@ -1,56 +1,350 @@
 Integration notes
 =================
 
-baltrum_acq sits between the digital front end (west) and the OFDM
+``baltrum_acq`` is a hard block of 2383.20 x 1515.78 um (sign-off run of
+commit 546c87c) that sits between the digital front end (west) and the OFDM
 demodulator (east), with its register block on the modem's AHB-Lite fabric
-(north). This note tells you how to connect it, how firmware drives an
-acquisition, and which views you receive.
+(north) and its test ports on the south edge. Its signal pins are on Metal2,
+Metal3 and Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is
+left to the modem top. Coordinates below are in um from the block's
+south-west corner, and positions along an edge are pin centres.
 
-Connection
-----------
+Pins
+----
 
-- Drive ``fe_*`` from registers of the front end, in the same clock tree as
-  ``core_clk``. The block allows 3.9 ns of input delay.
-- ``dm_*`` leave from output registers with 3.5 ns of output delay left to
-  the demodulator. The latency from the input register to the output
-  register is exactly 5 ``core_clk`` cycles, so the demodulator can place
-  its FFT window from the timing that firmware reads back.
-- ``hclk`` and ``core_clk`` are asynchronous. Release ``hresetn``
-  synchronously to ``hclk``, as AHB-Lite requires. ``core_rst_n`` may be
-  asserted and released at any time. Hold either reset low for at least 4
-  hclk cycles.
-- Tie ``test_mode``, ``scan_en`` and ``bist_mode`` low in functional use.
-- The block's supplies are its TopMetal1 straps. Nothing is drawn on
-  TopMetal2, which is left to the modem top.
+Each pin of the routed layout (sign-off run of commit 546c87c) is placed as
+follows. Metal2 pins are 0.20 um wide and 0.72 um deep, and Metal3 and Metal5
+pins 0.72 um deep and 0.20 um wide. The abstract gives every bit's exact
+place.
 
-Acquisition sequence
---------------------
+.. list-table::
+   :header-rows: 1
 
-1. Program ``NPSS_CONFIG`` (frames and gain) and write ``NPSS_START``. Feed
-   the capture buffer or live samples.
-2. On ``npss_done``, read ``PEAK0`` and ``PEAK1``. The bin gives the timing
-   of each candidate, and the angle the coarse CFO,
-   ``angle / 65536 * 240000 / 17`` Hz.
-3. Program ``NCO_STEP`` with the step that removes the coarse CFO of the
-   stronger peak, ``round(f / 1.92e6 * 2**24) mod 2**24``, and
-   ``NSSS_START`` with the NSSS subframe start of each candidate, then write
-   ``NSSS_START`` to CTRL.
-4. On ``nsss_done``, read ``BEST_0`` to ``BEST_3``. The combination
-   ``c`` gives the timing candidate ``c // 3`` and the offset
-   ``k = c mod 3 - 1``.
-5. The final CFO is the value programmed in the NCO during the NSSS capture
-   plus ``k * 240000 / 17`` Hz, whichever candidate wins. Do not start from
-   the winning candidate's own coarse estimate, because the two candidates'
-   estimates can lie on opposite sides of the wrap at +/-7.059 kHz.
+   * - edge
+     - layer
+     - ports
+     - position along the edge (um)
+   * - west
+     - Metal5
+     - ``fe_im[11:0]``, ``fe_re[11:0]``, ``fe_valid``
+     - y 787.50 to 889.56, bit 0 southmost, in the order listed
+   * - east
+     - Metal3
+     - ``dm_im[11:0]``, ``dm_re[11:0]``
+     - y 415.38 to 522.48, in no bit order
+   * - east
+     - Metal3
+     - ``dm_valid``, ``dm_frame``
+     - y 535.08 and 560.28
+   * - north
+     - Metal2
+     - ``hresetn``
+     - x 1158.72
+   * - north
+     - Metal2
+     - ``ahb_hwdata[31:0]``
+     - x 1161.12 to 1218.72, except bits 31 to 29 (810.72 to 815.52),
+       25 (1264.32), 1 and 2 (1348.32, 1350.72) and 28 (1489.92)
+   * - north
+     - Metal2
+     - ``ahb_hready``
+     - x 1221.12
+   * - north
+     - Metal2
+     - ``ahb_hrdata[31:0]``, ``ahb_haddr[11:0]``
+     - x 1223.52 to 1329.12, the address within 1242.72 to 1278.72
+   * - north
+     - Metal2
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize[2:0]``,
+       ``ahb_htrans[1]``, ``ahb_hwrite``, ``irq``, ``hclk``
+     - x 1331.52 to 1357.92, in the order listed
+   * - north
+     - Metal2
+     - ``ahb_htrans[0]``
+     - x 1492.32
+   * - south
+     - Metal2
+     - ``core_clk``
+     - x 1717.44
+   * - south
+     - Metal2
+     - ``bist_done``, ``bist_fail``, ``bist_mode``, ``core_rst_n``,
+       ``scan_en``, ``scan_out[0]`` to ``scan_out[8]``, ``test_mode``,
+       ``scan_in[0]`` to ``scan_in[6]``
+     - x 1727.52 to 1777.92, in the order listed, 2.4 um apart
+   * - south
+     - Metal2
+     - ``scan_in[7]``, ``scan_in[8]``
+     - x 2358.72 and 2361.12
 
-With ``LANES`` lanes, the sweep of all 504 cell IDs takes
-``6 * ceil(2016 / LANES) * 132`` cycles. Limiting ``CELL_RANGE`` shortens
-it in proportion.
+Supplies
+--------
+
+The block's supply pins are vertical TopMetal1 straps that run over nearly
+its full height. Your grid must join every one of them on TopMetal2 through
+TopVia2. TopMetal2 is left entirely to you, and the block draws nothing on
+TopMetal2 or TopVia2 (sign-off run of commit 546c87c). The abstract
+obstructs Metal1 to TopMetal1 over the whole block.
+
+The straps of the routed layout (sign-off run of commit 546c87c) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - shapes on TopMetal1
+     - width (um)
+     - pitch (um)
+     - x of the centres (um)
+     - y (um)
+   * - VSS
+     - 23 straps
+     - 4
+     - 100.8
+     - 70.56 to 2288.16
+     - 6.68 to 1509.10
+   * - VDD
+     - 23 straps
+     - 4
+     - 100.8
+     - 120.96 to 2338.56
+     - 6.68 to 1509.10
+   * - VDD
+     - 2 ring sides
+     - 5
+     - 
+     - 6.66 and 2376.54
+     - 6.68 to 1509.10
+   * - VSS
+     - 2 ring sides
+     - 5
+     - 
+     - 13.66 and 2369.54
+     - 13.68 to 1502.10
+   * - VSS
+     - 1 piece between u_re0 and u_re1
+     - 4
+     - 
+     - 1925.96
+     - 1292.13 to 1493.32
+
+The straps alternate VSS and VDD every 50.4 um, starting 50.4 um inside the
+core edge at x 20.16 um.
+
+The budget for static IR drop is 3% of 1.2 V on each rail, from the pads to
+the cells. The block was held to that limit on its own, fed ideally at all
+its TopMetal1 pin shapes, and uses a small part of it (sign-off run of
+commit 546c87c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - budget
+     - drop in the block
+     - left to your grid
+   * - VDD
+     - 3% (36 mV)
+     - 0.061% (0.735 mV)
+     - 2.94% (35.27 mV)
+   * - VSS
+     - 3% (36 mV)
+     - 0.060% (0.714 mV)
+     - 2.94% (35.29 mV)
+
+The block takes 42.9 mW at the typical corner on the workload run (sign-off
+run of commit 546c87c).
+
+Clocks
+------
+
+``core_clk`` (8.695 ns, 115 MHz) and ``hclk`` (20.833 ns, 48 MHz) are
+asynchronous to each other, and both run at 40 ns in scan shift (sign-off
+configuration, sign-off run of commit 546c87c). Each has its own buffered
+tree inside the block. Drive ``fe_*`` and capture ``dm_*`` with registers
+on the same tree as ``core_clk``, and connect the AHB-Lite signals to
+registers on the fabric's ``hclk`` tree.
+
+The port budgets below count from the mean clock arrival at the block's
+registers. Your tree must therefore reach the block's clock pin earlier than
+your own registers by this insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay to balance (ns)
+     - port registers off that mean, at most (ns)
+     - register arrivals, clock report (ns)
+   * - core_clk
+     - slow, 1.08 V, 125 C
+     - 2.048
+     - 0.286
+     - 2.006 to 2.399
+   * - core_clk
+     - fast, 1.32 V, -40 C
+     - 0.880
+     - 0.097
+     - 0.814 to 0.958
+   * - hclk
+     - slow, 1.08 V, 125 C
+     - 0.875
+     - 0.015
+     - 0.886 to 0.909
+   * - hclk
+     - fast, 1.32 V, -40 C
+     - 0.363
+     - 0.023
+     - 0.348 to 0.371
+
+All figures in this table come from the sign-off run of commit 546c87c. The
+first two columns of figures are the sign-off timer's, in the functional
+mode, and the shift and bist modes agree with them within 1 ps. The last
+column is the flow's clock report, which takes the late arrival on the
+flow's own parasitics, so its figures differ from the sign-off timer's by up
+to 0.04 ns. The Liberty views count their arcs from the clock pins, so they
+already contain the insertion delay.
+
+Port budgets
+------------
+
+The block was closed against the budgets below (sign-off configuration,
+sign-off run of commit 546c87c). An input delay is the time that your logic
+may take from its clock edge to the pin, and an output delay the time that
+your logic needs from the pin to its clock edge. Every minimum delay is
+0 ns. Every input was driven by ``sg13g2_buf_4`` and every output loaded
+with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func and bist (ns)
+     - shift (ns)
+   * - ``fe_valid``, ``fe_re``, ``fe_im``
+     - core_clk
+     - input 3.9
+     - input 3.9
+   * - ``dm_valid``, ``dm_re``, ``dm_im``, ``dm_frame``
+     - core_clk
+     - output 3.5
+     - output 3.5
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``, ``hresetn``
+     - hclk
+     - input 11.4
+     - input 11.4
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - hclk
+     - output 10.4
+     - output 10.4
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - core_clk
+     - input, output 2.174
+     - input, output 10.0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - hclk
+     - input, output 5.208
+     - input, output 10.0
+   * - ``bist_done``, ``bist_fail``
+     - core_clk
+     - output 4.348
+     - output 20.0
+   * - ``test_mode``, ``scan_en``, ``bist_mode``
+     - static
+     - held constant
+     - held constant
+
+Tie ``test_mode``, ``scan_en`` and ``bist_mode`` low in functional use.
+``core_rst_n`` is asynchronous and has no budget at the port.
+
+Resets
+------
+
+Both resets are active low and must be held low for at least 4 hclk cycles
+(83.4 ns), as the interface specification requires (section Resets at the
+interface).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+   * - ``hresetn``
+     - at any time
+     - synchronously to ``hclk``, as AHB-Lite requires, within the input
+       budget of 11.4 ns
+   * - ``core_rst_n``
+     - at any time
+     - at any time, through a two-stage synchronizer on ``core_clk``
+
+In ``test_mode`` both synchronizers are bypassed, so both reset pins then
+reach the core registers directly.
+
+Firmware
+--------
+
+After ``nsss_done``, the combination ``c`` of ``BEST_0`` gives the timing
+candidate ``c // 3`` and the offset ``k = c mod 3 - 1``. The final CFO is
+the NCO's value during the NSSS capture plus ``k * 240000 / 17`` Hz,
+whichever candidate wins (specification, section NSSS capture and DFT). The
+NCO's value is the step in force during the capture, normally the one that
+``NSSS_START`` loaded, read as a signed 24-bit number and multiplied by
+``1.92e6 / 2**24`` Hz. Do not start from the winning candidate's own coarse
+estimate, because the two candidates' estimates can lie on opposite sides of
+the wrap at +/-7.059 kHz.
+
+Scan and BIST
+-------------
+
+For scan shift, hold ``test_mode`` and ``scan_en`` high and ``bist_mode``
+low, and shift at 25 MHz (40 ns) on both clocks (specification, section
+Modes). Every clock gate is then open. The chains of the routed layout
+(sign-off run of commit 546c87c) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - in
+     - out
+     - clock
+     - length (flops)
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - core_clk
+     - 650 each
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - hclk
+     - 448
+
+The SRAM BIST runs March C- on all eight macros at once, as the specification
+gives it (section SRAM BIST). To run it:
+
+1. Hold ``core_rst_n`` low, with ``test_mode`` and ``scan_en`` low and
+   ``core_clk`` running at up to 115 MHz (specification, section Modes).
+2. Raise ``bist_mode`` and release ``core_rst_n``. The BIST starts in the
+   first cycle after the reset synchronizer releases.
+3. Wait for ``bist_done``, which rises within 16,000 ``core_clk`` cycles
+   and then holds (interface specification, section BIST).
+4. Read ``bist_fail``. It is high if any read mismatched.
+
+The bus and the samples are not used in bist mode, and the memories'
+contents are lost. Raising ``bist_mode`` on an idle core that is out of
+reset also starts a BIST, which then reports that run alone.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views/``:
+``make views`` writes the views of the routed block into ``build/views/``,
+and ``make check-views`` compares each Liberty view with the block's own
+timing at a few ports, at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -60,21 +354,21 @@ Hand-off views
    * - ``baltrum_acq.gds``
      - layout, merged with the kit's cell and SRAM layouts
    * - ``baltrum_acq.lef``
-     - abstract, with the TopMetal1 supply straps as pins
-   * - ``baltrum_acq_slow.lib``, ``baltrum_acq_fast.lib``
-     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written in a
-       session with that corner alone
+     - abstract, with the TopMetal1 straps as supply pins
    * - ``baltrum_acq.v``
-     - netlist of the routed block, with the scan chains
+     - final netlist, with the scan chains
+   * - ``baltrum_acq_scan_chains.txt``
+     - scan chains, with clock, length and first and last register
+   * - ``baltrum_acq_slow.lib``, ``baltrum_acq_fast.lib``
+     - timing models of the functional mode at 1.08 V, 125 C and
+       1.32 V, -40 C, each written in a session with that corner alone
+       and without the neighbours' driving cells
    * - ``baltrum_acq_slow.spef``, ``baltrum_acq_fast.spef``
-     - extracted parasitics
+     - extracted parasitics at the same corners
    * - ``func.sdc``, ``shift.sdc``, ``bist.sdc``, ``common.sdc``
-     - constraints by mode
-
-The slice report of the routed block is ``build/pnr/final.slices.txt``
-(``make slice-report SLICE_ODB=build/pnr/final.odb``), and the register map
-is in the interface specification.
-
-The scan chains are listed in ``build/pnr/scan_chains.txt``: chains 0 to 7
-on ``core_clk`` and chain 8 on ``hclk``, each from ``scan_in[i]`` to
-``scan_out[i]``, shifted with ``test_mode`` and ``scan_en`` high at 25 MHz.
+     - constraints of each mode, with the part they share
+   * - ``slices/``
+     - slice placement script, with its settings, and its report on the
+       routed block
+   * - ``baltrum_acq_registers.csv``
+     - register map
