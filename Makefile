@@ -36,19 +36,19 @@ endef
 
 $(eval $(call stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),DIE_AREA CORE_AREA SITE MACRO_CHANNEL_A MACRO_CHANNEL_B MACRO_CHANNEL_C CHANNEL_MOUTH MACRO_PAIR_GAP MACRO_HALO DLINE_GAP RE_GAP TRACKS_X_PITCH TRACKS_Y_PITCH LEF_FILES))
 $(eval $(call stage,scan_swap,scan_swap.tcl,floorplan,,SCAN_SWAP))
-$(eval $(call stage,grid,grid.tcl,scan_swap,,GRID_RING_WIDTH GRID_RING_SPACING GRID_TM1_WIDTH GRID_TM1_PITCH GRID_MACRO_M5_WIDTH GRID_MACRO_M5_PITCH))
+$(eval $(call stage,grid,grid.tcl,scan_swap,,GRID_RING_WIDTH GRID_RING_SPACING GRID_TM1_WIDTH GRID_TM1_PITCH GRID_MACRO_M5_WIDTH GRID_MACRO_M5_PITCH GRID_BAND_WIDTH))
 $(eval $(call stage,pins,pins.tcl,grid,,PIN_SPACING_FE MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage,slices,slices.tcl,pins,flow/slice_slots.tcl,SLICE_TOLERANCE SLICE_SUM_OFFSET))
 $(eval $(call stage,place_initial,place_initial.tcl,slices,,PLACE_DENSITY))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,place_initial,,SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_BUS_CLOCK SCAN_FIRST_STAGE_PATTERN))
 $(eval $(call stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_SDC))
-$(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,FLOW_SDC SLICE_TOLERANCE))
+$(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,FLOW_SDC SLICE_TOLERANCE MACRO_HALO))
 
 CORNER_INPUTS = flow/open_corners.tcl $(FLOW_SDC_FILES)
 TIMING_SETTINGS = TIMING_MODES RCX_RULES DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FAST_LIB_FILES
 $(eval $(call stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(TIMING_SETTINGS) CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW MACRO_CLOCK_MARGIN SLICE_TOLERANCE))
 
-$(eval $(call stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER MACRO_CHANNEL_C CHANNEL_MOUTH GRT_ADJUST_CHANNEL GRT_OVERFLOW_LIMIT DIODE_CELL ANTENNA_RATIO_MARGIN))
+$(eval $(call stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER DIODE_CELL ANTENNA_RATIO_MARGIN))
 
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_THREADS DETAIL_ROUTE_SEED
 $(eval $(call stage,detail_route,detail_route.tcl,global_route,$(CORNER_INPUTS) $(STAGE_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
@@ -99,7 +99,7 @@ ci-flow: $(STAGE_DIR)/detail_place.stamp constraint-check
 
 # Prove the placed netlist, with its scan chains, equal to the RTL
 equivalence-placed: $(STAGE_DIR)/detail_place.stamp
-	$(MAKE) equivalence EQUIV_NETLIST=$(STAGE_DIR)/detail_place.v EQUIV_SCAN=1 EQUIV_DIR=$(STAGE_DIR)/eqcheck
+	$(MAKE) equivalence EQUIV_NETLIST=$(STAGE_DIR)/detail_place.v EQUIV_SCAN=1 EQUIV_DIR=$(STAGE_DIR)/equivalence
 
 place: $(STAGE_DIR)/timing.stamp $(STAGE_DIR)/picture.stamp
 

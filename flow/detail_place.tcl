@@ -36,6 +36,28 @@ foreach port [get_ports fe_*] {
   }
 }
 
+# Put the sample buffers east of the column at their pins' height
+# The port buffers land at the nearest free site, which for pins beside u_bank2 is the corner of the channel
+# below it. Their nets then ran down the strip west of the column, where the router has no vertical layer.
+# East of the column, each net is one straight Metal5 wire over u_bank2, as the floorplan intends.
+set column_right 0
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} {
+    set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
+  }
+}
+set buffer_x [expr {$column_right + round(2 * $::env(MACRO_HALO) * $dbu)}]
+foreach port [get_ports fe_*] {
+  set box [[sta::sta_to_db_port $port] getBBox]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setLocation $buffer_x [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+puts "detail_place: [llength [get_ports fe_*]] sample buffers moved to x [ord::dbu_to_microns $buffer_x] um"
+
 # Buffer the long nets, scan_en and the resets among them
 estimate_parasitics -placement
 repair_design

@@ -15,49 +15,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-
-# Give the bank channels their horizontal layers
-# Each channel carries two read buses, the write bus and the address groups east out of the column on
-# Metal3 and Metal5, while the cells in it are only the slice registers, their gates and hold buffers.
-# The general cut of Metal3 is meant for dense logic, so the channels and their mouths, which hold few
-# cells, take a smaller one. The region reaches 100 um past the mouth, where the buses fan out. The router
-# cut the gcells on a region edge almost to nothing, so the edge lies in open logic.
-set banks {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} {
-    lappend banks [$inst getBBox]
-  }
-}
-set banks [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $banks]
-set column_right [ord::dbu_to_microns [[lindex $banks 0] xMax]]
-set column_left [ord::dbu_to_microns [[lindex $banks 0] xMin]]
-set channels [list [list [expr {[ord::dbu_to_microns [[lindex $banks 0] yMin]] - $::env(MACRO_CHANNEL_C)}] \
-  [ord::dbu_to_microns [[lindex $banks 0] yMin]]]]
-foreach lower [lrange $banks 0 end-1] upper [lrange $banks 1 end] {
-  if {[$upper yMin] - [$lower yMax] > 20 * $dbu} {
-    lappend channels [list [ord::dbu_to_microns [$lower yMax]] [ord::dbu_to_microns [$upper yMin]]]
-  }
-}
-foreach channel $channels {
-  lassign $channel bottom top
-  foreach name {Metal3 Metal5} {
-    set_global_routing_region_adjustment [list $column_left $bottom [expr {$column_right + $::env(CHANNEL_MOUTH) + 100.0}] $top] -layer $name \
-      -adjustment $::env(GRT_ADJUST_CHANNEL)
-  }
-  puts [format "global_route: channel %.2f..%.2f um keeps Metal3 and Metal5 at %.2f" $bottom $top $::env(GRT_ADJUST_CHANNEL)]
-}
-
-# Keep signals out of the strip west of the column
-# Metal1 to Metal4 are blocked over the banks, so the strip between the column and the die edge would
-# become a short path between channels and pack with wires. The global router gets no capacity there on
-# Metal2 to Metal4. It is not an obstruction, which would short the ring's via stacks. The fe_ samples
-# cross the strip on Metal5, which stays open.
-set die [$block getDieArea]
-set strip [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [[lindex $banks 0] yMin]] \
-  $column_left [ord::dbu_to_microns [[lindex $banks end] yMax]]]
-foreach name {Metal2 Metal3 Metal4} {
-  set_global_routing_region_adjustment $strip -layer $name -adjustment 1.0
-}
+# The bank channels and the strip west of the column take the same cuts as the logic. A region cut of the
+# channels' own left the gcells on its edges with almost no capacity, and a closed strip sent every net
+# between channels past the east corners of the column. Those two held most of the overflow.
 
 # Route, keeping the congestion of the last round
 set congestion $::env(STAGE_DIR)/global_route.congestion.rpt
@@ -103,10 +63,7 @@ if {$overflow > 0} {
   }
   close $summary
   save_stage global_route_congested
-  if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
-    error "global_route: overflow left in $overflow gcells, see $::env(STAGE_DIR)/global_route.hotspots.txt"
-  }
-  puts "global_route: $overflow gcells over by a track or two are left to the detailed router"
+  error "global_route: overflow left in $overflow gcells, see $::env(STAGE_DIR)/global_route.hotspots.txt"
 }
 
 # Protect the long nets against antenna charge

@@ -32,6 +32,34 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Keep the via stacks out of the band east of the column
+# Every read and write bus turns north or south in this band to reach the adder and the other channels,
+# and a stack at each rail takes half the Metal2 and Metal4 tracks of its gcell column. The rails there
+# are fed by the straps farther east.
+set column [list]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} {
+    lappend column [$inst getBBox]
+  }
+}
+set band_left [tcl::mathfunc::max {*}[lmap box $column {$box xMax}]]
+set band_right [expr {$band_left + round($::env(GRID_BAND_WIDTH) * $dbu)}]
+set band_bottom [tcl::mathfunc::min {*}[lmap box $column {$box yMin}]]
+set band_top [tcl::mathfunc::max {*}[lmap box $column {$box yMax}]]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box xMin] >= $band_left && [$box xMax] <= $band_right \
+          && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "grid: $removed vias removed east of the column, x [ord::dbu_to_microns $band_left] to [ord::dbu_to_microns $band_right] um"
+
 # Check every supply pin is on its net
 set loose 0
 foreach inst [$block getInsts] {

@@ -52,6 +52,8 @@ export GRID_TM1_PITCH = 100.8
 # Over the macros the straps take (2.2 + 0.42) / 25.2, about a tenth of the Metal5 tracks.
 export GRID_MACRO_M5_WIDTH = 2.2
 export GRID_MACRO_M5_PITCH = 25.2
+# The band east of the column, where the buses turn, has no via stacks from TopMetal1.
+export GRID_BAND_WIDTH = 80
 
 # Pins
 export PIN_SPACING_FE = 4.2
@@ -93,9 +95,6 @@ export MACRO_CLOCK_MARGIN = 0.15
 export GRT_ADJUST_METAL2 = 0.55
 export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.15
-export GRT_ADJUST_CHANNEL = 0.05
-# A few gcells at the channel mouths stay a track or two over, which the detailed router resolves.
-export GRT_OVERFLOW_LIMIT = 150
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 
