@@ -128,6 +128,19 @@ to = ["u_host_reset.stage1", "u_host_reset.stage2"]
 modes = ["func", "bist"]
 reason = "the core domain takes the bus reset through its own two-stage reset synchronizer"
 
+# In test_mode both reset synchronizers are bypassed, and the tester holds the resets through shift and capture
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the tester drives the core reset straight to the registers and keeps it still while the chains shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "in test_mode the tester drives the bus reset straight to the core registers and keeps it still while the chains shift and capture"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.req_toggle_q", "u_regs.ack_toggle_q", "u_regs.result_toggle_q", "u_regs.result_ack_q", "u_regs.status_q"]
