@@ -22,6 +22,11 @@ puts "detail_place: [llength $chains] placement buffers removed"
 # The neighbour's drive and load then meet one known cell, and no port pin reaches logic directly.
 buffer_ports -inputs -outputs
 
+# Buffer scan_en by hand
+# buffer_ports leaves out inputs under case analysis, and the functional constraints hold scan_en low, while the
+# shift mode times it as a switching port.
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets scan_en] -buffer_name scan_en_buffer
+
 # Give the sample inputs a larger gate
 # Their pins lie on the west edge beside u_bank2, so each runs about 800 um on Metal5 to its buffer east of
 # the column. A drive-8 buffer has the gate area to keep that wire within the antenna ratio, and later

@@ -70,6 +70,11 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
 name = "bist_*"
 modes = ["func", "bist"]
 output_ns = [0.0, 4.348]
