@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain parameters for the shift testbench."""
+"""Scan chain parameters for the scan testbenches."""
 import argparse
 import sys
 
@@ -8,6 +8,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="chain report: chain, domain, length, first and last flop")
     parser.add_argument("output", help="SystemVerilog include to write")
+    parser.add_argument("--label", default="scan shift", help="prefix of the progress message")
     args = parser.parse_args()
 
     # read the report rows
@@ -35,7 +36,7 @@ def main():
         include.write(f"localparam int LONGEST = {max(length for _, _, length in chains)};\n")
         include.write(f"localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
         include.write(f"localparam string DOMAIN [CHAINS] = '{{{domains}}};\n")
-    print(f"scan shift: {len(chains)} chains from {args.report}")
+    print(f"{args.label}: {len(chains)} chains from {args.report}")
 
 
 if __name__ == "__main__":

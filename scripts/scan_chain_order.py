@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Trace every scan chain of a netlist from scan_in to scan_out."""
+import argparse
+import sys
+
+from gate_netlist import BUFFER, INVERTER, NetlistError, output_net, read_netlist
+
+
+def next_stop(netlist, net):
+    """Follow a net through buffers and inverters to the scan inputs and scan outputs it reaches."""
+    stops = []
+    queue = [(net, 0)]
+    seen = set()
+    while queue:
+        current, inverted = queue.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        if current.startswith("scan_out["):
+            stops.append(("port", current, inverted))
+        for instance, pin in netlist.loads.get(current, []):
+            if pin == "SCD":
+                stops.append(("flop", instance.name, inverted))
+            elif BUFFER.match(instance.cell):
+                queue.append((output_net(netlist, instance), inverted))
+            elif INVERTER.match(instance.cell):
+                queue.append((output_net(netlist, instance), 1 - inverted))
+    return stops
+
+
+def trace(netlist, chain):
+    """Return the flops of one chain, from scan_in to scan_out, and whether each holds the shifted bit inverted."""
+    flops = []
+    inversions = []
+    net = f"scan_in[{chain}]"
+    inverted = 0
+    while True:
+        stops = next_stop(netlist, net)
+        if len(stops) != 1:
+            found = ", ".join(name for _, name, _ in stops) or "nothing"
+            where = flops[-1] if flops else net
+            raise NetlistError(f"chain {chain}: {where} reaches {found}")
+        kind, name, step = stops[0]
+        inverted ^= step
+        if kind == "port":
+            if name != f"scan_out[{chain}]":
+                raise NetlistError(f"chain {chain} ends on {name}")
+            if inverted:
+                raise NetlistError(f"chain {chain} inverts between scan_in and scan_out")
+            return flops, inversions
+        if name in flops:
+            raise NetlistError(f"chain {chain} loops at {name}")
+        flops.append(name)
+        inversions.append(inverted)
+        net = netlist.instances[name].pins["Q"].bits[0].net
+
+
+def read_report(path):
+    with open(path) as report:
+        lines = [line.split() for line in report if line.strip()]
+    if not lines or lines[0][:3] != ["chain", "domain", "length"]:
+        sys.exit(f"{path}: no chain report header")
+    return [(int(fields[0]), fields[1], int(fields[2]), fields[3].replace("\\", ""), fields[4].replace("\\", ""))
+            for fields in lines[1:]]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("report", help="chain report: chain, domain, length, first and last flop")
+    parser.add_argument("output", help="order to write: chain, domain, position and flop")
+    args = parser.parse_args()
+
+    report = read_report(args.report)
+    try:
+        netlist = read_netlist(args.netlist)
+        traced = [trace(netlist, chain) for chain, _, _, _, _ in report]
+    except NetlistError as error:
+        sys.exit(f"scan chain order: {args.netlist}: {error}")
+
+    chains = [flops for flops, _ in traced]
+
+    # hold the traced chains to the report
+    errors = 0
+    for (chain, domain, length, first, last), flops in zip(report, chains):
+        if (len(flops), flops[0], flops[-1]) != (length, first, last):
+            print(f"scan chain order: chain {chain} traces {len(flops)} flops from {flops[0]} to {flops[-1]}, "
+                  f"and the report gives {length} from {first} to {last}")
+            errors += 1
+    scan_flops = sum(1 for instance in netlist.instances.values() if "SCD" in instance.pins)
+    if scan_flops != sum(len(flops) for flops in chains):
+        print(f"scan chain order: {scan_flops} scan flops, of which the chains hold {sum(len(flops) for flops in chains)}")
+        errors += 1
+    if errors:
+        sys.exit(1)
+
+    with open(args.output, "w") as order:
+        order.write("chain domain position inverted flop\n")
+        for (chain, domain, _, _, _), (flops, inversions) in zip(report, traced):
+            for position, (flop, inverted) in enumerate(zip(flops, inversions)):
+                order.write(f"{chain} {domain} {position} {inverted} {flop}\n")
+    inverted = sum(sum(inversions) for _, inversions in traced)
+    print(f"scan chain order: {len(chains)} chains of {scan_flops} flops traced in {args.netlist}, "
+          f"{inverted} of them holding the shifted bit inverted")
+
+
+if __name__ == "__main__":
+    main()
