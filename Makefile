@@ -151,6 +151,15 @@ views: $(STAGE_DIR)/gds.stamp
 	cp constraints/*.sdc $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
+# Capture random loads on the final netlist and compare with its own fault-free response
+.PHONY: scan-capture scan-capture-faults
+scan-capture:
+	scripts/scan_capture.sh --reference $(STAGE_DIR)/final.v $(STAGE_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+
+# Plant stuck-at faults in copies of the final netlist and require a differing response from each
+scan-capture-faults:
+	scripts/scan_capture_faults.sh $(STAGE_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+
 # Rebuild everything from the RTL and sign it off
 signoff:
 	$(MAKE) synth
