@@ -72,3 +72,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 after routing
      - 0 (sign-off DRC)
      - 887,779 (sign-off)
+   * - :doc:`2026-12-25-scan-capture`
+     - 68405cd
+     - scan capture simulation of the final netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -42,6 +42,7 @@ unless another run is named.
 | DRC and LVS | clean, no waiver | both pass | sign-off `drc`, `lvs` |
 | clock slew | 150 ps at typical on clock pins (sign-off) | 24 of 24 clock items pass | sign-off `clocks` |
 | scan | every chain shifts | 9 chains (8 x 650 flops on core_clk, 448 on hclk) shift at their lengths | own scan shift simulation |
+| scan capture | (none set) | 8 random loads captured in both domains. A stuck-at 0 on the adder's sum bit 20 or on lane 0's clock-gate enable changes the unloaded response. There is no ATPG set and no coverage figure. | [scan capture](runs/2026-12-25-scan-capture.rst) |
 
 ## What is closed and what is open
 
@@ -57,9 +58,11 @@ no pending list.
 
 Open, and not covered by a sign-off check:
 
-- Capture-mode scan patterns are not generated, so the observation
-  registers of the bin adder and the functional clock-gate enables are
-  shown to shift but not tested in capture.
+- Capture-mode scan patterns are not generated. The capture simulation
+  (`make scan-capture`) runs eight random loads against the fault-free
+  response, and planted faults on the bin adder's sum bit 20 and on lane 0's
+  clock-gate enable change that response, but there is no ATPG pattern set
+  and no fault coverage figure.
 - The placement stage alone reads -1.64 ns before timing repair on the final
   floorplan; timing is repaired from the clock-tree stage on (see the route
   record).
@@ -91,6 +94,8 @@ pytest and calls it.
 | `make route` | clock trees, routing, ECO repair, extraction and the GDS |
 | `make views` | the hand-off views in `build/views/` |
 | `make signoff` | everything from the RTL, the project's own checks, then `signoff run` |
+| `make scan-capture` | the scan capture simulation of `build/pnr/final.v` against its own fault-free response |
+| `make scan-capture-faults` | the same with stuck-at faults planted in copies of the netlist, each of which must change the response |
 | `make check` | the landing checks |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
