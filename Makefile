@@ -170,5 +170,7 @@ signoff:
 	$(MAKE) clock-report
 	$(MAKE) check-tm2
 	scripts/scan_shift.sh
+	$(MAKE) scan-capture
+	$(MAKE) scan-capture-faults
 	scripts/xcheck.sh
 	signoff run signoff/$(DESIGN).toml
