@@ -156,18 +156,20 @@ Second review
      - serious
      - 16 observation registers, clocked in test_mode, capture the write
        data bus XOR-folded four to one and join the scan chains.
-     - the observation registers sit on the core_clk chains, which the
-       scan shift simulation shifts end to end; a capture test through the
-       adder needs pattern generation, which is not run (*open*)
+     - the scan capture simulation on the final netlist (8 random loads,
+       one capture pulse per domain) sees a stuck-at-0 on sum bit 20 in the
+       unloaded response (runs: scan capture); capture paths are timed in
+       the shift mode; no ATPG pattern set or fault coverage figure exists
+       (*open*)
    * - 16
      - With ``test_mode`` as the gates' test enable, scan capture never
        exercised a functional clock-gate enable.
      - serious
      - The test enable is ``scan_en | bist_mode``.
      - the top assigns ``gate_test_en = scan_en | bist_mode`` to every
-       gate; the scan shift simulation shifts every chain through the gates
-       with ``scan_en`` high; capture through a functional enable needs
-       pattern generation, which is not run (*open*)
+       gate; the scan capture simulation sees a stuck-at-0 on lane 0's
+       functional gate enable in the unloaded response (runs: scan
+       capture); no ATPG pattern set exists (*open*)
    * - 17
      - The final CFO could be 14.1 kHz wrong when the second timing
        candidate wins near the wrap of the coarse estimate.
