@@ -8,8 +8,8 @@ foreach pair $::env(SCAN_SWAP) {
 }
 
 # Follow a net through buffers, delay cells and inverters to the scan inputs and scan outputs it reaches
-# Repair puts hold buffers and inverter pairs between the registers of a chain, so the next register is rarely on
-# the Q net itself. A load reached through an odd number of inverters is kept as inverted.
+# Repair puts hold buffers and inverters between the registers of a chain, so the next register is rarely on the Q
+# net itself. A load reached through an odd number of inverters is marked as inverted.
 proc scan_loads {net} {
   global scan_masters
   set found {}
@@ -70,23 +70,27 @@ set limit [llength [$block getInsts]]
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set order {}
+  set inversions {}
+  set inverted 0
   set clocks {}
   while 1 {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
       error "scan chains: chain $chain after [llength $order] registers reaches [llength $loads] scan inputs or outputs"
     }
-    lassign [lindex $loads 0] kind target inverted
-    if {$inverted} {
-      error "scan chains: chain $chain inverts ahead of [expr {$kind eq "port" ? $target : [$target getName]}]"
-    }
+    lassign [lindex $loads 0] kind target step
+    set inverted [expr {$inverted ^ $step}]
     if {$kind eq "port"} break
     if {[llength $order] > $limit} {
       error "scan chains: chain $chain loops"
     }
     lappend order [string map {\\ {}} [$target getName]]
+    lappend inversions $inverted
     dict set clocks [clock_port [[$target findITerm CLK] getNet]] 1
     set net [[$target findITerm Q] getNet]
+  }
+  if {$inverted} {
+    error "scan chains: chain $chain inverts between scan_in and scan_out"
   }
   if {$target ne "scan_out\[$chain\]"} {
     error "scan chains: chain $chain ends at $target"
@@ -94,7 +98,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   if {[dict size $clocks] != 1} {
     error "scan chains: chain $chain is clocked from [dict keys $clocks]"
   }
-  lappend chains [list $chain "scan_in\[$chain\]" $target [dict keys $clocks] $order]
+  lappend chains [list $chain "scan_in\[$chain\]" $target [dict keys $clocks] $order $inversions]
   puts "scan chains: chain $chain, [llength $order] registers on [dict keys $clocks]"
 }
 
@@ -117,21 +121,25 @@ foreach line $stitched entry $chains {
 }
 
 # Write the list
+# A register marked inverted holds the complement of the bit shifted in, where repair left an odd number of
+# inverters ahead of it.
 set out [open $::env(SCAN_CHAIN_LIST) w]
 puts $out "# $::env(DESIGN) scan chains: shift with test_mode and scan_en high, registers listed from scan_in to scan_out"
 puts $out ""
-puts $out [format "%-6s %-12s %-12s %-9s %s" chain scan_in scan_out clock length]
+puts $out [format "%-6s %-12s %-12s %-9s %6s %s" chain scan_in scan_out clock length inverted]
 foreach entry $chains {
-  lassign $entry chain input output domain order
-  puts $out [format "%-6d %-12s %-12s %-9s %d" $chain $input $output $domain [llength $order]]
+  lassign $entry chain input output domain order inversions
+  puts $out [format "%-6d %-12s %-12s %-9s %6d %d" $chain $input $output $domain [llength $order] \
+    [tcl::mathop::+ 0 {*}$inversions]]
 }
 foreach entry $chains {
-  lassign $entry chain input output domain order
+  lassign $entry chain input output domain order inversions
   puts $out ""
   puts $out "chain $chain"
+  puts $out [format "%8s  %-8s  %s" position inverted register]
   set position 0
-  foreach name $order {
-    puts $out [format "%6d  %s" [incr position] $name]
+  foreach name $order inverted $inversions {
+    puts $out [format "%8d  %-8s  %s" [incr position] [expr {$inverted ? "yes" : "no"}] $name]
   }
 }
 close $out
