@@ -361,7 +361,8 @@ timing at a few ports, at both corners.
      - the same netlist with supply pins and without fill cells
    * - ``baltrum_acq_scan_chains.txt``
      - each scan chain's ports, clock and length, and its registers in
-       order from ``scan_in`` to ``scan_out``
+       order from ``scan_in`` to ``scan_out``, marked where one holds the
+       shifted bit inverted
    * - ``baltrum_acq_slow.lib``, ``baltrum_acq_fast.lib``
      - timing models of the functional mode at 1.08 V, 125 C and
        1.32 V, -40 C, each written in a session with that corner alone

@@ -86,7 +86,11 @@ the drivers put into OpenROAD's model, and the nanoseconds of a wrong corner.
 
 The scan chain list was seen to stop on a stitching report with one length
 changed (chain 3 traced as 650 registers, stitched as 649), and the register
-map on a table with two registers at one offset.
+map on a table with two registers at one offset. The list, traced on the
+layout database, names the same 5,648 registers in the same order as the
+scan capture's own tracer on the final netlist (``scan_chain_order.py``),
+and no register of this layout holds its bit inverted. It was written again
+into ``build/views`` at commit 3235b52, when the inverted column was added.
 
 Open
 ----
