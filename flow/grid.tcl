@@ -50,15 +50,17 @@ set removed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] && [$box xMin] >= $band_left && [$box xMax] <= $band_right \
-          && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+      if {![$box isVia] && [[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+        continue
+      }
+      if {[$box xMin] >= $band_left && [$box xMax] <= $band_right && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
         odb::dbSBox_destroy $box
         incr removed
       }
     }
   }
 }
-puts "grid: $removed vias removed east of the column, x [ord::dbu_to_microns $band_left] to [ord::dbu_to_microns $band_right] um"
+puts "grid: $removed via stack shapes removed east of the column, x [ord::dbu_to_microns $band_left] to [ord::dbu_to_microns $band_right] um"
 
 # Check every supply pin is on its net
 set loose 0
