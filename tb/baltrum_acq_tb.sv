@@ -43,7 +43,10 @@ module baltrum_acq_tb;
   localparam int FRAME_LENGTH = 19200;
   localparam int LATENCY_LIMIT = 345000;
   localparam int BIST_LIMIT = 16000;
-  localparam int BIST_MINIMUM = 5120;
+  localparam int BIST_OPERATIONS = 2 * 10 * 512;
+  // The two passes run back to back. The release adds two synchronizer edges and the start cycle, and the
+  // last read takes four more cycles to its compare and to bist_done.
+  localparam int BIST_CYCLES = BIST_OPERATIONS + 7;
   localparam real HCLK_PERIOD = 20.834;
   localparam string CASES = "tests/cases/";
 
@@ -904,6 +907,7 @@ module baltrum_acq_tb;
     cycles = core_cycle - released;
     check_true({label, ": bist_done within 16,000 cycles"}, bist_done === 1'b1 && cycles <= BIST_LIMIT,
                $sformatf("bist_done %b after %0d core cycles", bist_done, cycles));
+    check_equal({label, ": cycles from the release to bist_done"}, cycles, BIST_CYCLES);
     check_true({label, ": bist_fail"}, bist_fail === 1'b0, $sformatf("bist_fail %b", bist_fail));
     repeat (20) @(posedge core_clk);
     core_rst_n = 1'b0;
@@ -1662,8 +1666,8 @@ module baltrum_acq_tb;
     cycles = core_cycle - released;
     check_true("bist: bist_done within 16,000 cycles", bist_done === 1'b1 && cycles <= BIST_LIMIT,
                $sformatf("bist_done %b after %0d core cycles", bist_done, cycles));
-    check_true("bist: not before one March C- pass over 512 words", cycles >= BIST_MINIMUM,
-               $sformatf("%0d core cycles, at least %0d", cycles, BIST_MINIMUM));
+    check_equal("bist: cycles from the release to bist_done, two March C- passes over 512 words", cycles,
+                BIST_CYCLES);
     check_true("bist: bist_fail", bist_fail === 1'b0, $sformatf("bist_fail %b", bist_fail));
     hold = 0;
     repeat (300) begin
