@@ -1006,43 +1006,119 @@ module baltrum_acq_tb;
     compare_words("npss search 2: peaks", PEAK0_ADDR, 4);
   endtask
 
+  // acquire: start a search on the first part of the stream
+  task automatic acquire_search_start(string label, logic [31:0] step, logic [31:0] config_word,
+                                      logic [31:0] frame_offset, int length);
+    write_reg(NCO_STEP_ADDR, step);
+    write_reg(NPSS_CONFIG_ADDR, config_word);
+    write_reg(FRAME_OFFSET_ADDR, frame_offset);
+    frame_offset_expected = frame_offset;
+    write_reg(IRQ_STATUS_ADDR, 32'h7);
+    write_reg(IRQ_ENABLE_ADDR, IRQ_NPSS | IRQ_NSSS);
+    command_expect({label, ": NPSS_START"}, CMD_NPSS, OKAY);
+    index_base = 0;
+    start_stream(0, length, 100, 3);
+  endtask
+
+  // acquire: start a sweep on the rest of the stream
+  task automatic acquire_sweep_start(string label, logic [31:0] step, logic [31:0] starts, logic [31:0] cells,
+                                     int first);
+    write_reg(NCO_STEP_ADDR, step);
+    write_reg(NSSS_START_ADDR, starts);
+    write_reg(CELL_RANGE_ADDR, cells);
+    write_reg(IRQ_STATUS_ADDR, 32'h7);
+    write_reg(IRQ_ENABLE_ADDR, IRQ_NPSS | IRQ_NSSS);
+    command_expect({label, ": NSSS_START"}, CMD_NSSS, OKAY);
+    start_stream(first, sample_count, 100, 3);
+  endtask
+
+  // state after an ABORT: idle, no done event, irq low
+  task automatic check_aborted(string label, logic [31:0] valid_bits);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    read_status(status);
+    read_reg(IRQ_STATUS_ADDR, irq_status);
+    check_true({label, ": core idle"}, status[ST_READY] && status[2:1] == 2'b00 && status[5:4] == 2'd0,
+               $sformatf("STATUS 0x%08h", status));
+    check_true({label, ": result valid bits"}, (status & 32'hC0) == valid_bits,
+               $sformatf("STATUS 0x%08h, expected npss_valid and nsss_valid 0x%02h", status, valid_bits));
+    check_true({label, ": no done event"}, irq_status[1:0] == 2'b00 && irq === 1'b0,
+               $sformatf("IRQ_STATUS 0x%08h irq %b", irq_status, irq));
+  endtask
+
   // run: acquire
   task automatic run_acquire();
     logic [31:0] best;
     logic [31:0] status;
+    logic [31:0] npss_words [3];
+    logic [31:0] nsss_words [3];
     int npss_length;
+    int sweep_cycles;
+    int polls;
     phase("reset");
     reset_all();
     read_lanes();
     load_samples("acquire.in.hex");
-
-    phase("NPSS search on the first part of the stream");
+    load_words("acquire.nsss.cfg.hex", 3);
+    for (int k = 0; k < 3; k++)
+      nsss_words[k] = word_mem[k][31:0];
     load_words("acquire.npss.cfg.hex", 3);
-    npss_length = (256 + 2400 * (word_mem[1][7:0] + 1)) * 8;
+    for (int k = 0; k < 3; k++)
+      npss_words[k] = word_mem[k][31:0];
+    npss_length = (256 + 2400 * (npss_words[1][7:0] + 1)) * 8;
     check_true("acquire: stream longer than the NPSS part", sample_count > npss_length,
                $sformatf("%0d samples, NPSS part %0d", sample_count, npss_length));
-    write_reg(NCO_STEP_ADDR, word_mem[0][31:0]);
-    write_reg(NPSS_CONFIG_ADDR, word_mem[1][31:0]);
-    write_reg(FRAME_OFFSET_ADDR, word_mem[2][31:0]);
-    frame_offset_expected = word_mem[2][31:0];
-    write_reg(IRQ_ENABLE_ADDR, IRQ_NPSS);
-    command_expect("acquire: NPSS_START", CMD_NPSS, OKAY);
-    index_base = 0;
-    start_stream(0, npss_length, 100, 3);
+    sweep_cycles = 6 * ((4 * (nsss_words[2][24:16] - nsss_words[2][8:0] + 1) + lanes - 1) / lanes) * 132;
+
+    phase("ABORT of a search in its second frame, samples still streaming");
+    acquire_search_start("acquire: first search", npss_words[0], npss_words[1], npss_words[2], npss_length);
+    wait_core_cycles(8 * (256 + 2400 + 1200));
+    read_status(status);
+    check_true("acquire: first search accumulating", status[ST_NPSS_BUSY], $sformatf("STATUS 0x%08h", status));
+    command_expect("acquire: ABORT of the search", CMD_ABORT, OKAY);
+    check_aborted("acquire: right after the ABORT", 32'h0);
+    wait_core_cycles(4000);
+    stop_stream();
+    check_aborted("acquire: 4,000 cycles after the ABORT", 32'h0);
+    for (logic [11:0] a = PEAK0_ADDR; a < BEST0_ADDR; a += 4)
+      check_reg("acquire: peak register keeps its reset value", a, 32'h0);
+
+    phase("search after the ABORT");
+    acquire_search_start("acquire: second search", npss_words[0], npss_words[1], npss_words[2], npss_length);
     wait_stream_done(npss_length + 1000);
+    check_true("acquire: no done event before the scan", irq === 1'b0, $sformatf("irq %b", irq));
     wait_irq("acquire: npss_done", 40000);
     load_words("acquire.npss.exp.hex", 4);
-    compare_words("acquire: peaks", PEAK0_ADDR, 4);
-    write_reg(IRQ_STATUS_ADDR, IRQ_NPSS);
+    compare_words("acquire: peaks after the ABORT", PEAK0_ADDR, 4);
 
-    phase("NSSS sweep on the rest of the stream");
-    load_words("acquire.nsss.cfg.hex", 3);
-    write_reg(NCO_STEP_ADDR, word_mem[0][31:0]);
-    write_reg(NSSS_START_ADDR, word_mem[1][31:0]);
-    write_reg(CELL_RANGE_ADDR, word_mem[2][31:0]);
-    write_reg(IRQ_ENABLE_ADDR, IRQ_NSSS);
-    command_expect("acquire: NSSS_START", CMD_NSSS, OKAY);
-    start_stream(npss_length, sample_count, 100, 3);
+    phase("ABORT of a sweep in mid-pass");
+    acquire_sweep_start("acquire: first sweep", nsss_words[0], nsss_words[1], nsss_words[2], npss_length);
+    wait_stream_done(sample_count - npss_length + 1000);
+    polls = 0;
+    do begin
+      read_status(status);
+      wait_core_cycles(100);
+      polls++;
+    end while (status[5:4] != 2'd3 && status[ST_NSSS_BUSY] && polls < 400);
+    check_true("acquire: first sweep reaches its passes", status[5:4] == 2'd3, $sformatf("STATUS 0x%08h", status));
+    wait_core_cycles(sweep_cycles / 2);
+    read_status(status);
+    check_true("acquire: first sweep still in its passes", status[5:4] == 2'd3 && status[ST_NSSS_BUSY],
+               $sformatf("STATUS 0x%08h", status));
+    command_expect("acquire: ABORT of the sweep", CMD_ABORT, OKAY);
+    check_aborted("acquire: right after the ABORT of the sweep", 32'h40);
+    wait_core_cycles(sweep_cycles);
+    check_aborted("acquire: a sweep's length after the ABORT", 32'h40);
+    for (logic [11:0] a = BEST0_ADDR; a <= RESULT_LAST_ADDR; a += 4)
+      check_reg("acquire: best-four register keeps its reset value", a, 32'h0);
+    compare_words("acquire: peaks kept through the aborted sweep", PEAK0_ADDR, 4);
+
+    phase("search and sweep after the aborted sweep");
+    acquire_search_start("acquire: third search", npss_words[0], npss_words[1], npss_words[2], npss_length);
+    wait_stream_done(npss_length + 1000);
+    wait_irq("acquire: npss_done", 40000);
+    compare_words("acquire: peaks after the aborted sweep", PEAK0_ADDR, 4);
+    acquire_sweep_start("acquire: second sweep", nsss_words[0], nsss_words[1], nsss_words[2], npss_length);
     wait_irq("acquire: nsss_done", sample_count - npss_length + 200000);
     stream_on = 1'b0;
     note($sformatf("acquire: nsss_done after stream position %0d of %0d", stream_pos, sample_count));
@@ -1764,7 +1840,7 @@ module baltrum_acq_tb;
   initial begin
     #1;
     watchdog_ns = 3.0e6;
-    if (test_name == "workload" || test_name == "reset_host")
+    if (test_name == "workload" || test_name == "reset_host" || test_name == "acquire")
       watchdog_ns = 6.0e6;
     if (core_period > 8.7)
       watchdog_ns = watchdog_ns * core_period / 8.695;
