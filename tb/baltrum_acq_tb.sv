@@ -48,6 +48,12 @@ module baltrum_acq_tb;
   // last read takes four more cycles to its compare and to bist_done.
   localparam int BIST_CYCLES = BIST_OPERATIONS + 7;
   localparam real HCLK_PERIOD = 20.834;
+  // The aborted search's last bin update falls within two cycles of the next start over these delays, so one of
+  // them puts it in the start's own cycle. Each delay counts core cycles from an hclk edge to the last sample,
+  // and the start is written 8 hclk edges after that edge.
+  localparam int LAST_SAMPLE_FIRST_DELAY = 4;
+  localparam int LAST_SAMPLE_LAST_DELAY = 8;
+  localparam int START_DELAY_HCLK = 8;
   localparam string CASES = "tests/cases/";
 
   typedef enum int {OKAY, ERROR, DROPPED} response_t;
@@ -1506,11 +1512,60 @@ module baltrum_acq_tb;
     compare_words("peaks: silent search peaks kept", PEAK0_ADDR, 4);
     write_reg(IRQ_STATUS_ADDR, IRQ_NSSS);
 
-    phase("search with ten tied bins and the best in the last bin");
+    phase("ABORT before the last sample of a search, then NPSS_START at each delay from that sample");
     load_samples("peaks_sparse.in.hex");
-    npss_search("peaks: sparse search", config_words[0], config_words[1], config_words[2], 100);
+    write_reg(NCO_STEP_ADDR, config_words[0]);
+    write_reg(NPSS_CONFIG_ADDR, config_words[1]);
+    write_reg(FRAME_OFFSET_ADDR, config_words[2]);
+    frame_offset_expected = config_words[2];
+    write_reg(IRQ_STATUS_ADDR, 32'h7);
+    write_reg(IRQ_ENABLE_ADDR, IRQ_NPSS);
+    command_expect("peaks: NPSS_START of the first aborted search", CMD_NPSS, OKAY);
+    for (int delay = LAST_SAMPLE_FIRST_DELAY; delay <= LAST_SAMPLE_LAST_DELAY; delay++) begin
+      index_base = 0;
+      start_stream(0, sample_count - 1, 100, 3);
+      wait_stream_done(sample_count + 1000);
+      read_status(status);
+      check_true("peaks: search running before its last sample", status[ST_NPSS_BUSY] && irq === 1'b0,
+                 $sformatf("STATUS 0x%08h irq %b", status, irq));
+      // let the last complete decimated sample reach its bin, so that only the last bin is left when the ABORT lands
+      wait_core_cycles(32);
+      command_expect("peaks: ABORT before the last sample", CMD_ABORT, OKAY);
+      @(posedge hclk);
+      fork
+        begin
+          wait_core_cycles(delay);
+          start_stream(sample_count - 1, sample_count, 100, 3);
+        end
+        begin
+          repeat (START_DELAY_HCLK) @(posedge hclk);
+          command_expect($sformatf("peaks: NPSS_START, last sample %0d cycles after the hclk edge", delay), CMD_NPSS,
+                         OKAY);
+        end
+      join
+      stop_stream();
+
+      // hold the samples back so that a scan started by the aborted search would finish now
+      wait_core_cycles(4000);
+      read_status(status);
+      read_reg(IRQ_STATUS_ADDR, irq_status);
+      check_true("peaks: new search waits for its samples", status[ST_NPSS_BUSY] && irq_status == 32'h0 && irq === 1'b0,
+                 $sformatf("STATUS 0x%08h IRQ_STATUS 0x%08h irq %b", status, irq_status, irq));
+    end
+
+    phase("search with ten tied bins and the best in the last bin, started after the aborted searches");
+    read_status(status);
+    check_true("peaks: sparse search running", status[ST_NPSS_BUSY] && !status[ST_NPSS_VALID],
+               $sformatf("STATUS 0x%08h", status));
+    index_base = 0;
+    start_stream(0, sample_count, 100, 3);
+    wait_stream_done(sample_count + 1000);
+    check_true("peaks: no done event before the scan", irq === 1'b0, $sformatf("irq %b", irq));
+    wait_irq("peaks: sparse search npss_done", 40000);
+    check_reg("peaks: IRQ_STATUS after the sparse search", IRQ_STATUS_ADDR, IRQ_NPSS);
     load_words("peaks_sparse.exp.hex", 4);
     compare_words("peaks: sparse search peaks", PEAK0_ADDR, 4);
+    write_reg(IRQ_STATUS_ADDR, IRQ_NPSS);
     read_status(status);
     check_true("peaks: both results valid", status[ST_NPSS_VALID] && status[ST_NSSS_VALID] && status[2:1] == 2'b00,
                $sformatf("STATUS 0x%08h", status));
