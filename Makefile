@@ -34,15 +34,15 @@ $(STAGE_DIR)/$(1).stamp: $(if $(3),$(STAGE_DIR)/$(3).stamp,$(PNR_NETLIST)) FORCE
 	  -- $(call pnr_stage,flow/$(2),$(STAGE_DIR)/$(1).log)
 endef
 
-$(eval $(call stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),DIE_AREA CORE_AREA SITE MACRO_CHANNEL_A MACRO_CHANNEL_B MACRO_CHANNEL_C CHANNEL_MOUTH MACRO_PAIR_GAP MACRO_HALO DLINE_GAP RE_GAP TRACKS_X_PITCH TRACKS_Y_PITCH LEF_FILES))
+$(eval $(call stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),DIE_AREA CORE_AREA SITE MACRO_CHANNEL_A MACRO_CHANNEL_B MACRO_CHANNEL_C CHANNEL_MOUTH COLUMN_BAND_WIDTH MACRO_PAIR_GAP MACRO_HALO DLINE_GAP RE_GAP TRACKS_X_PITCH TRACKS_Y_PITCH LEF_FILES))
 $(eval $(call stage,scan_swap,scan_swap.tcl,floorplan,,SCAN_SWAP))
-$(eval $(call stage,grid,grid.tcl,scan_swap,,GRID_RING_WIDTH GRID_RING_SPACING GRID_TM1_WIDTH GRID_TM1_PITCH GRID_MACRO_M5_WIDTH GRID_MACRO_M5_PITCH GRID_BAND_WIDTH))
+$(eval $(call stage,grid,grid.tcl,scan_swap,,GRID_RING_WIDTH GRID_RING_SPACING GRID_TM1_WIDTH GRID_TM1_PITCH GRID_MACRO_M5_WIDTH GRID_MACRO_M5_PITCH COLUMN_BAND_WIDTH))
 $(eval $(call stage,pins,pins.tcl,grid,,PIN_SPACING_FE MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage,slices,slices.tcl,pins,flow/slice_slots.tcl,SLICE_TOLERANCE SLICE_SUM_OFFSET))
 $(eval $(call stage,place_initial,place_initial.tcl,slices,,PLACE_DENSITY))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,place_initial,,SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_BUS_CLOCK SCAN_FIRST_STAGE_PATTERN))
 $(eval $(call stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_SDC))
-$(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,FLOW_SDC SLICE_TOLERANCE MACRO_HALO))
+$(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,FLOW_SDC SLICE_TOLERANCE COLUMN_BAND_WIDTH))
 
 CORNER_INPUTS = flow/open_corners.tcl $(FLOW_SDC_FILES)
 TIMING_SETTINGS = TIMING_MODES RCX_RULES DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FAST_LIB_FILES

@@ -44,14 +44,14 @@ foreach port [get_ports fe_*] {
 # Put the sample buffers east of the column at their pins' height
 # The port buffers land at the nearest free site, which for pins beside u_bank2 is the corner of the channel
 # below it. Their nets then ran down the strip west of the column, where the router has no vertical layer.
-# East of the column, each net is one straight Metal5 wire over u_bank2, as the floorplan intends.
+# East of the column's band, each net is one straight Metal5 wire over u_bank2, as the floorplan intends.
 set column_right 0
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} {
     set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
   }
 }
-set buffer_x [expr {$column_right + round(2 * $::env(MACRO_HALO) * $dbu)}]
+set buffer_x [expr {$column_right + round($::env(COLUMN_BAND_WIDTH) * $dbu)}]
 foreach port [get_ports fe_*] {
   set box [[sta::sta_to_db_port $port] getBBox]
   foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {

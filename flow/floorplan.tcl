@@ -127,6 +127,14 @@ foreach channel_box $channel_boxes {
   $blockage setSoft
 }
 
+# Keep the band east of the column for wires
+# Every bus turns north or south in this band on its way to the adder or another channel, and the
+# band also has no via stacks from the grid. A soft blockage keeps the placer's cells east of it.
+set band [expr {round($::env(COLUMN_BAND_WIDTH) * $dbu)}]
+set blockage [odb::dbBlockage_create $block $column_right $column_bottom [expr {$column_right + $band}] \
+  [[[lindex $banks 0 1] getBBox] yMax]]
+$blockage setSoft
+
 # Report the outline
 set die [$block getDieArea]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um, column %.2f um tall, channel B %.2f um" \

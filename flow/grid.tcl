@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   }
 }
 set band_left [tcl::mathfunc::max {*}[lmap box $column {$box xMax}]]
-set band_right [expr {$band_left + round($::env(GRID_BAND_WIDTH) * $dbu)}]
+set band_right [expr {$band_left + round($::env(COLUMN_BAND_WIDTH) * $dbu)}]
 set band_bottom [tcl::mathfunc::min {*}[lmap box $column {$box yMin}]]
 set band_top [tcl::mathfunc::max {*}[lmap box $column {$box yMax}]]
 set removed 0

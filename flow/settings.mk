@@ -28,6 +28,8 @@ export MACRO_CHANNEL_A = 140
 export MACRO_CHANNEL_B = 200
 export MACRO_CHANNEL_C = 110
 export CHANNEL_MOUTH = 60
+# The band east of the column, where the buses turn, holds wires only: no cells and no via stacks.
+export COLUMN_BAND_WIDTH = 80
 # The macros of a facing pair sit back to back, one row apart.
 export MACRO_PAIR_GAP = 3.78
 export MACRO_HALO = 5
@@ -52,8 +54,6 @@ export GRID_TM1_PITCH = 100.8
 # Over the macros the straps take (2.2 + 0.42) / 25.2, about a tenth of the Metal5 tracks.
 export GRID_MACRO_M5_WIDTH = 2.2
 export GRID_MACRO_M5_PITCH = 25.2
-# The band east of the column, where the buses turn, has no via stacks from TopMetal1.
-export GRID_BAND_WIDTH = 80
 
 # Pins
 export PIN_SPACING_FE = 4.2
