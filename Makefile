@@ -131,6 +131,24 @@ clock-report: $(STAGE_DIR)/final.stamp
 	  done; \
 	done | tee $(STAGE_DIR)/clock_report.txt
 
+# Count the endpoints under each timing exception in every mode, and fail on any outside its class
+EXCEPTION_ODB ?= $(STAGE_DIR)/final.odb
+EXCEPTION_DIR ?= build/exceptions
+.PHONY: exception-report
+exception-report:
+	mkdir -p $(EXCEPTION_DIR)
+	@failed=0; for mode in $(TIMING_MODES); do \
+	  STAGE_INPUT_ODB=$(EXCEPTION_ODB) LIB_CORNERS=slow EXCEPTION_MODE=$$mode \
+	    EXCEPTION_REPORT=$(EXCEPTION_DIR)/exceptions_$$mode.tsv \
+	    $(call pnr_stage,scripts/exception_report.tcl,$(EXCEPTION_DIR)/exceptions_$$mode.log) > /dev/null || failed=1; \
+	  grep '^exception report' $(EXCEPTION_DIR)/exceptions_$$mode.log; \
+	  grep -q ' 0 outside their class$$' $(EXCEPTION_DIR)/exceptions_$$mode.log || failed=1; \
+	done; \
+	head -1 $(EXCEPTION_DIR)/exceptions_$(firstword $(TIMING_MODES)).tsv > $(EXCEPTION_DIR)/exceptions.tsv; \
+	for mode in $(TIMING_MODES); do tail -n +2 $(EXCEPTION_DIR)/exceptions_$$mode.tsv >> $(EXCEPTION_DIR)/exceptions.tsv; done; \
+	echo "exception report: table in $(EXCEPTION_DIR)/exceptions.tsv"; \
+	if [ $$failed = 1 ]; then echo "exception report: FAIL"; exit 1; fi
+
 # Check that TopMetal2 is left to the modem top
 check-tm2: $(STAGE_DIR)/gds.stamp
 	$(PYTHON_EXE) scripts/check_tm2.py $(STAGE_DIR)/final.gds --top $(DESIGN)
