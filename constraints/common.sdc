@@ -75,19 +75,22 @@ set_output_delay {*}$core_outside -min 0.0 $bist_outputs
 
 # Core reset
 # core_rst_n is asynchronous and enters through the core reset synchronizer (directly to every core register in test_mode).
-# Its wires are bounded by one core period and it has no hold check, since its assertion has no clock.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# Its wires to the reset pins are bounded by one core period and have no hold check, since its assertion has no clock.
+set reset_pins [all_registers -async_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_pins
+set_false_path -hold -from [get_ports core_rst_n] -to $reset_pins
 
 # Bus reset into the core
-# The core takes hresetn through its own two-stage synchronizer (directly in test_mode), so only the wire is bounded,
-# to one hclk period including the port budget.
-set_max_delay $bus_period -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
+# The core takes hresetn through its own two-stage synchronizer, so only the wire to its reset pins is bounded, to one
+# hclk period including the port budget. In test_mode the bypass feeds hresetn into the core logic, which is then timed
+# as any other bus input.
+set host_reset_pins [get_pins {u_host_reset.stage1*/RESET_B u_host_reset.stage2*/RESET_B}]
+set_max_delay $bus_period -ignore_clock_latency -from [get_ports hresetn] -to $host_reset_pins
+set_false_path -hold -from [get_ports hresetn] -to $host_reset_pins
 
 # Command request
 # The request toggle and the result acknowledge enter a two-stage synchronizer that takes any arrival, so only the wire is bounded.
-set request_sync [get_cells u_regs.u_sync_core.stage1*]
+set request_sync [get_pins u_regs.u_sync_core.stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
@@ -100,7 +103,7 @@ set_false_path -hold -from $command -to [get_clocks core_clk]
 
 # Acknowledge and completion
 # The acknowledge and result toggles enter a two-stage synchronizer on hclk, so only the wire is bounded.
-set toggle_sync [get_cells u_regs.u_sync_toggle.stage1*]
+set toggle_sync [get_pins u_regs.u_sync_toggle.stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $toggle_sync
 set_false_path -hold -from [get_clocks core_clk] -to $toggle_sync
 
@@ -113,12 +116,12 @@ set_false_path -hold -from $answer -to [get_clocks hclk]
 # Results copy
 # The peaks and the best four hold still from the result toggle until the next start, and the bus copies them only once
 # the toggle is synchronized.
-set results [get_cells {u_regs.peak0_*_q* u_regs.peak1_*_q* u_regs.best_*_q*}]
+set results [get_pins {u_regs.peak0_*_q*/D u_regs.peak1_*_q*/D u_regs.best_*_q*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $results
 set_false_path -hold -from [get_clocks core_clk] -to $results
 
 # Core ready and status
 # core_ready, the busy flags and the Gray-coded phase enter a two-stage synchronizer on hclk, so only the wire is bounded.
-set status_sync [get_cells u_regs.u_sync_status.stage1*]
+set status_sync [get_pins u_regs.u_sync_status.stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $status_sync
 set_false_path -hold -from [get_clocks core_clk] -to $status_sync
