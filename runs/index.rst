@@ -87,6 +87,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - +0.371
      - 0
      - +0.120 (fast)
+   * - :doc:`2026-12-25-exceptions`
+     - 550b515 to 4dc1c8a
+     - sign-off timing and crossings on the released layout
+     - +0.383 (sign-off)
+     - 0
+     - +0.385 (func), -1.053 in shift on scan_en until the rebuild
      - 
      - 
      - 

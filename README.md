@@ -98,6 +98,7 @@ pytest and calls it.
 | `make scan-capture` | the scan capture simulation of `build/pnr/final.v` against its own fault-free response |
 | `make scan-capture-faults` | the same with stuck-at faults planted in copies of the netlist, each of which must change the response |
 | `make check` | the landing checks |
+| `make exception-report` | the endpoints under each timing exception in every mode, held to the class of its reason, into `build/exceptions/` |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
 when the content of its inputs changes.
