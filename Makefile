@@ -171,6 +171,11 @@ views: $(STAGE_DIR)/gds.stamp
 	    $(call pnr_stage,flow/views.tcl,$(VIEW_LOGS)/views_$$corner.log) > /dev/null || exit 1; \
 	  echo "views: $$corner Liberty in $$((SECONDS - start)) s"; \
 	done
+	for mode in $(MODES); do \
+	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb VIEW_MODE=$$mode VIEW_LOGS=$(VIEW_LOGS) \
+	    $(call pnr_stage,flow/view_sdc.tcl,$(VIEW_LOGS)/sdc_$$mode.log) > /dev/null || exit 1; \
+	  tail -1 $(VIEW_LOGS)/sdc_$$mode.log; \
+	done
 	STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SCAN_CHAIN_LIST=$(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
 	  $(call pnr_stage,scripts/scan_chains.tcl,$(VIEW_LOGS)/scan_chains.log) > /dev/null
 	tail -1 $(VIEW_LOGS)/scan_chains.log
@@ -186,7 +191,6 @@ views: $(STAGE_DIR)/gds.stamp
 	cp $(STAGE_DIR)/final_pg.v $(VIEW_DIR)/$(DESIGN)_pg.v
 	cp $(STAGE_DIR)/final.slow.spef $(VIEW_DIR)/$(DESIGN)_slow.spef
 	cp $(STAGE_DIR)/final.fast.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
-	cp constraints/*.sdc $(VIEW_DIR)/
 	cd $(VIEW_DIR) && find . -type f ! -path './logs/*' ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	ls -lR $(VIEW_DIR)
 
