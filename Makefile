@@ -12,7 +12,7 @@ export STAGE_DIR
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: synth outline floorplan place route views check-views signoff clock-report check-tm2 ci-flow constraint-check equivalence-placed check-floorplan slice-report FORCE
+.PHONY: synth outline floorplan place route views check-views check-view-sdc signoff clock-report check-tm2 ci-flow constraint-check equivalence-placed check-floorplan slice-report FORCE
 FORCE:
 
 # Freeze the outline from the first synthesis with scan flops
@@ -201,7 +201,7 @@ views: $(STAGE_DIR)/gds.stamp
 CHECK_VIEW_DIR ?= $(VIEW_DIR)
 VIEW_CHECK_DIR ?= $(VIEW_DIR)/check
 VIEW_TOLERANCE_PS = 10
-check-views:
+check-views: check-view-sdc
 	mkdir -p $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
 	  mkdir -p $(VIEW_CHECK_DIR)/$$corner; \
@@ -215,6 +215,19 @@ check-views:
 	set -o pipefail; $(PYTHON) scripts/check_liberty.py --tolerance $(VIEW_TOLERANCE_PS) \
 	  $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner)/block.tsv $(VIEW_CHECK_DIR)/$(corner)/view.tsv) \
 	  | tee $(VIEW_CHECK_DIR)/check_views.txt
+
+# Read each resolved SDC view in a fresh session, which refuses sourced files, and match its counts to the writing session
+check-view-sdc:
+	mkdir -p $(VIEW_CHECK_DIR)/sdc
+	rm -f $(VIEW_CHECK_DIR)/sdc/*
+	set -o pipefail; ( status=0; for mode in $(MODES); do \
+	  echo "check views: $(CHECK_VIEW_DIR)/$(DESIGN)_$$mode.sdc in a fresh session"; \
+	  VIEW_MODE=$$mode CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) \
+	    $(call pnr_stage,scripts/read_view_sdc.tcl,$(VIEW_CHECK_DIR)/sdc/read_$$mode.log) > /dev/null; \
+	  $(PYTHON) scripts/check_view_sdc.py --mode $$mode --view $(CHECK_VIEW_DIR)/$(DESIGN)_$$mode.sdc \
+	    --session $(VIEW_LOGS)/$(DESIGN)_$$mode.session.sdc --fresh $(VIEW_CHECK_DIR)/sdc/$(DESIGN)_$$mode.sdc \
+	    --log $(VIEW_CHECK_DIR)/sdc/read_$$mode.log || status=1; \
+	done; exit $$status ) | tee $(VIEW_CHECK_DIR)/check_sdc.txt
 
 # Capture random loads on the final netlist and compare with its own fault-free response
 .PHONY: scan-capture scan-capture-faults
