@@ -342,9 +342,10 @@ reset also starts a BIST, which then reports that run alone.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views/``,
-and ``make check-views`` compares each Liberty view with the block's own
-timing at a few ports, at both corners.
+``make views`` writes the views of the routed block into ``build/views/``.
+``make check-views`` reads each constraint view in a session of its own and
+compares each Liberty view with the block's own timing at a few ports, at
+both corners.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +370,10 @@ timing at a few ports, at both corners.
        and without the neighbours' driving cells
    * - ``baltrum_acq_slow.spef``, ``baltrum_acq_fast.spef``
      - extracted parasitics at the same corners
-   * - ``func.sdc``, ``shift.sdc``, ``bist.sdc``, ``common.sdc``
-     - constraints of each mode, with the part they share
+   * - ``baltrum_acq_func.sdc``, ``baltrum_acq_shift.sdc``,
+       ``baltrum_acq_bist.sdc``
+     - constraints of each mode, written by the timer with every value
+       resolved
    * - ``slices/baltrum_acq_slices.txt``
      - slice report of the routed block: slot, place and distance of every
        scripted register
@@ -384,15 +387,85 @@ timing at a few ports, at both corners.
    * - ``SHA256SUMS``
      - checksums of the files above
    * - ``logs/``
-     - logs of the sessions that wrote the views
+     - logs of the sessions that wrote the views, and each constraint
+       session's own record of its mode
 
 The scan chain list is traced on the routed layout through the buffers and
 inverter pairs that repair put into the chains, and its lengths and end
 registers must agree with those of the stitching.
 
-``common.sdc`` sources ``/opt/signoff/sdc.tcl``, which belongs to the
-sign-off command, for its port budgets. Your timer needs that file to read
-the constraints as they are.
+Constraint views
+~~~~~~~~~~~~~~~~
+
+Each mode's constraints are written by the timer in a session that has read
+the routed block at both corners, with its parasitics, and then the mode's
+own SDC. The views hold plain SDC commands with every value resolved, so
+your timer reads them without the project's scripts, without the sign-off
+command's helper file and without any variable. The project's own SDC files
+are not handed off, because they source that helper file for their port
+budgets, and the views hold all of their constraints.
+
+The port budgets count from the clock pin of one register of the block
+(``-reference_pin``), the one nearest the mean clock arrival at both
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+   * - core_clk
+     - ``g_lane[1].u_lane.prod_common_q[16]$_DFF_PP0_``
+   * - hclk
+     - ``u_regs.best_score_q[34]$_DFFE_PN0P_``
+
+The views therefore apply to the block's netlist (``baltrum_acq.v``) with
+its parasitics, for example in a flat analysis of the top, and not to the
+Liberty views. The driving cells name the slow standard-cell library
+(``sg13g2_stdcell_slow_1p08V_125C``), so your session must have read that
+library, even to time the fast corner. A session with the fast Liberty alone
+stops at the first ``set_driving_cell``.
+
+The timer merges the hold exceptions that share a clock, so the 16
+exception commands of each mode come out as 13 in its view. The views of
+this layout hold these constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - input delays
+     - output delays
+     - exceptions
+     - commands in all
+   * - func
+     - 2
+     - 182
+     - 144
+     - 13
+     - 518
+   * - shift
+     - 2
+     - 182
+     - 144
+     - 13
+     - 517
+   * - bist
+     - 2
+     - 182
+     - 144
+     - 13
+     - 518
+
+``make check-views`` reads each view with the view netlist and the Liberty
+of both corners, in a session that refuses every ``source`` command. It
+fails if the session stops or warns, if the view holds a command other than
+an SDC constraint or defines a command of its own, or if the session holds
+another number of clocks, input delays, output delays, exceptions or
+commands than the session that wrote the view. That session's own record is
+kept in ``logs/``. The table goes to ``build/views/check/check_sdc.txt``,
+and ``make check-view-sdc`` runs this part alone.
 
 Timing views
 ~~~~~~~~~~~~
