@@ -92,6 +92,60 @@ scan capture's own tracer on the final netlist (``scan_chain_order.py``),
 and no register of this layout holds its bit inverted. It was written again
 into ``build/views`` at commit 3235b52, when the inverted column was added.
 
+Resolved constraints
+--------------------
+
+The views had held copies of the project's SDC files, and ``common.sdc``
+sources the sign-off command's helper file for ``at_mean_arrival``, so the
+modem top could not read them alone. ``make views`` now writes one SDC per
+mode with the timer's ``write_sdc``, in a session that reads the final
+layout at both corners, its parasitics and then the mode's SDC, and the
+copies are gone. It ran at commit 5805a24 against the routed build of commit
+546c87c (LANES 5) with the constraints of 5805a24, and took 22 s and 29 s in
+two runs, about 3 s of it for each constraint session. Both reference
+registers lie within 3 ps of their clock's mean arrival at both corners
+(core_clk 1.9855 ns against 1.9840 ns and hclk 0.8620 ns against 0.8590 ns,
+slow). The register chosen changes with the corners loaded and with reading
+the parasitics before or after the SDC, so a sign-off session with other
+corners can pick another one.
+
+``make check-views`` read each view in a fresh session that refuses
+``source`` and passed, and the fresh session wrote each view back
+unchanged. It failed on three bad views: func with the hold false path of
+``core_rst_n`` removed, shift with one input delay given as
+``{*}[at_mean_arrival hclk]``, and the project's own ``bist.sdc`` with
+``common.sdc`` beside it. The Liberty check passed all 28 figures as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views checked
+     - result
+   * - ``make views``
+     - func, shift and bist passed (2 clocks, 182 input delays, 144 output
+       delays, 13 exceptions)
+   * - func without one false path
+     - failed, 12 exceptions against 13
+   * - shift with ``at_mean_arrival``
+     - failed, the session stopped on the unknown command
+   * - the project's ``bist.sdc``
+     - failed, three commands that are no constraints, and the session
+       stopped at the ``source`` of ``common.sdc``
+
+.. code-block:: text
+
+   func   exceptions          13     12  FAIL
+   FAIL: func: exceptions 13 in the writing session, 12 after a fresh read
+   FAIL: build/views-bad/baltrum_acq_bist.sdc holds a command that is no SDC constraint: source [file join [file dirname [info script]] common.sdc]
+   FAIL: build/views-bad/check/sdc/read_bist.log: Error: baltrum_acq_bist.sdc, 12 read view sdc: the view sources build/views-bad/common.sdc
+   check view sdc: bist failed
+
+The views were read only by the flow's own timer, not by the sign-off timer
+or a top, and the check compares counts, not values. A session with the
+fast Liberty alone stops at the first driving cell, which names the slow
+library, and the integration notes say so.
+
 Open
 ----
 
