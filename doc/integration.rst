@@ -401,9 +401,9 @@ Each mode's constraints are written by the timer in a session that has read
 the routed block at both corners, with its parasitics, and then the mode's
 own SDC. The views hold plain SDC commands with every value resolved, so
 your timer reads them without the project's scripts, without the sign-off
-command's helper file and without any variable. The project's own SDC files
-are not handed off, because they source that helper file for their port
-budgets, and the views hold all of their constraints.
+command's procedures (``/opt/signoff/sdc.tcl``) and without any variable.
+The project's own SDC files are not handed off, because they source that
+file for their port budgets, and the views hold all of their constraints.
 
 The port budgets count from the clock pin of one register of the block
 (``-reference_pin``), the one nearest the mean clock arrival at both

@@ -96,7 +96,7 @@ Resolved constraints
 --------------------
 
 The views had held copies of the project's SDC files, and ``common.sdc``
-sources the sign-off command's helper file for ``at_mean_arrival``, so the
+sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so the
 modem top could not read them alone. ``make views`` now writes one SDC per
 mode with the timer's ``write_sdc``, in a session that reads the final
 layout at both corners, its parasitics and then the mode's SDC, and the

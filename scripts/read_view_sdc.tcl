@@ -1,7 +1,7 @@
 # Read a resolved SDC view as the top would
 
 # Refuse every sourced file
-# A view must stand alone, so a source command in it, of the sign-off helper or of anything else, stops the session.
+# A view must stand alone, so a source command in it, of the sign-off procedures or of anything else, stops the session.
 rename source source_tcl
 proc source {args} {
   error "read view sdc: the view sources $args"
