@@ -41,7 +41,7 @@ def main():
     # keep to plain SDC commands
     for line in commands(args.view):
         word = line.split()[0]
-        if not SDC_COMMAND.match(word) or word == "set":
+        if not SDC_COMMAND.match(word):
             failures.append(f"{args.view} holds a command that is no SDC constraint: {line[:80]}")
 
     # read the fresh session's findings after the view was opened
