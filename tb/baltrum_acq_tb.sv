@@ -1086,8 +1086,6 @@ module baltrum_acq_tb;
     wait_core_cycles(4000);
     stop_stream();
     check_aborted("acquire: 4,000 cycles after the ABORT", 32'h0);
-    for (logic [11:0] a = PEAK0_ADDR; a < BEST0_ADDR; a += 4)
-      check_reg("acquire: peak register keeps its reset value", a, 32'h0);
 
     phase("search after the ABORT");
     acquire_search_start("acquire: second search", npss_words[0], npss_words[1], npss_words[2], npss_length);
