@@ -331,9 +331,12 @@ gives it (section SRAM BIST). To run it:
    ``core_clk`` running at up to 115 MHz (specification, section Modes).
 2. Raise ``bist_mode`` and release ``core_rst_n``. The BIST starts in the
    first cycle after the reset synchronizer releases.
-3. Wait for ``bist_done``, which rises within 16,000 ``core_clk`` cycles
-   and then holds (interface specification, section BIST).
+3. Wait for ``bist_done``, which rises 10,247 ``core_clk`` cycles after
+   the release and then holds (interface specification, section BIST).
 4. Read ``bist_fail``. It is high if any read mismatched.
+5. Lower ``bist_mode`` and reset the core before any search or sweep.
+   Lowering ``bist_mode`` alone leaves the memories enabled, and a search
+   would then read wrong data.
 
 The bus and the samples are not used in bist mode, and the memories'
 contents are lost. Raising ``bist_mode`` on an idle core that is out of

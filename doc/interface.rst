@@ -343,14 +343,21 @@ BIST
 
 Hold ``core_rst_n`` low, raise ``bist_mode`` and release the reset. The
 BIST starts in the first cycle after the reset synchronizer releases and
-runs on all eight macros at once. ``bist_done`` rises within 16,000 cycles
-and then holds, with ``bist_fail`` high if any read mismatched. The bus and
-the samples are not used in bist mode.
+runs on all eight macros at once. ``bist_done`` rises 10,247 core_clk
+cycles after the release of ``core_rst_n`` (two passes of 10 x 512 March
+operations back to back, and 7 cycles of start and finish) and then holds,
+with ``bist_fail`` high if any read mismatched. The bus and the samples are
+not used in bist mode.
 
 BIST can also be started without a reset: raising ``bist_mode`` while the
 core is out of reset and idle starts it within a few cycles, and
 ``bist_fail`` then reports that run alone, whatever functional traffic came
 before. The memories' contents are lost.
+
+You must reset the core (``core_rst_n`` low) after a BIST and before any
+search or sweep. Lowering ``bist_mode`` alone leaves the BIST controller's
+memory enable high, because its clock gate is already shut, and a search
+that follows then reads wrong data.
 
 Test mode
 ---------
