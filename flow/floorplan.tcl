@@ -112,6 +112,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep cells out of the rows above the column
+# u_bank0 cuts these rows off from the logic, so a cell placed there is reached only round the column's ends.
+# The first placement put bank selects there, which pulled the read data of u_bank0 and u_bank1 up the strip
+# west of the column.
+set top_bank [[lindex $banks 0 1] getBBox]
+odb::dbBlockage_create $block $core_llx [$top_bank yMax] [expr {$column_right + $halo}] $core_ury
+
 # Keep the cross-bank logic out of the channels
 # Only the slice registers belong under the bank pins. A soft blockage over each channel steers the global
 # placer to put the bank selects and the adder east of the column, so no bus has to run north or south

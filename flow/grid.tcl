@@ -32,10 +32,31 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Keep the via stacks out of the band east of the column
-# Every read and write bus turns north or south in this band to reach the adder and the other channels,
-# and a stack at each rail takes half the Metal2 and Metal4 tracks of its gcell column. The rails there
-# are fed by the straps farther east.
+# Remove the supply via stacks inside a box
+# A stack is its vias and the Metal2 to Metal5 pads between them. Rails and straps reach past the box.
+proc remove_stacks {box} {
+  lassign $box left bottom right top
+  set removed 0
+  foreach net {VDD VSS} {
+    foreach swire [[$::block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+          continue
+        }
+        if {[$shape xMin] >= $left && [$shape xMax] <= $right && [$shape yMin] >= $bottom && [$shape yMax] <= $top} {
+          odb::dbSBox_destroy $shape
+          incr removed
+        }
+      }
+    }
+  }
+  return $removed
+}
+
+# Keep the via stacks out of the band east of the column and the strip west of it
+# Every read and write bus turns north or south in the band to reach the adder and the other channels, and
+# the BIST buses run between the channels' west ends through the strip. A stack at each rail takes half the
+# Metal2 and Metal4 tracks of its gcell column. The rails there are fed by the straps that cross the channels.
 set column [list]
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} {
@@ -46,21 +67,12 @@ set band_left [tcl::mathfunc::max {*}[lmap box $column {$box xMax}]]
 set band_right [expr {$band_left + round($::env(COLUMN_BAND_WIDTH) * $dbu)}]
 set band_bottom [tcl::mathfunc::min {*}[lmap box $column {$box yMin}]]
 set band_top [tcl::mathfunc::max {*}[lmap box $column {$box yMax}]]
-set removed 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} {
-        continue
-      }
-      if {[$box xMin] >= $band_left && [$box xMax] <= $band_right && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-}
+set removed [remove_stacks [list $band_left $band_bottom $band_right $band_top]]
 puts "grid: $removed via stack shapes removed east of the column, x [ord::dbu_to_microns $band_left] to [ord::dbu_to_microns $band_right] um"
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set removed [remove_stacks [list [$die xMin] [$core yMin] [$core xMin] [$core yMax]]]
+puts "grid: $removed via stack shapes removed in the strip west of the column"
 
 # Check every supply pin is on its net
 set loose 0
