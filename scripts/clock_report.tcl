@@ -112,6 +112,16 @@ foreach clock $::env(CLOCK_PORTS) {
     [expr {$limit eq "" ? "none" : $limit}] $failing]
   puts $summary $line
   puts "clock report: $line"
+
+  # List each macro clock against the register mean
+  foreach pin $macros time $macro_times {
+    if {![string match *_BIST_CLK $pin]} {
+      set line [format "%-11s %-8s macro %-30s clock %.3f ns, %.3f ns before the register mean" \
+        $scene $clock $pin $time [expr {$mean - $time}]]
+      puts $summary $line
+      puts "clock report: $line"
+    }
+  }
 }
 close $table
 close $summary
