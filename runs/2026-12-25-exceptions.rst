@@ -1,7 +1,7 @@
 Capture timing and the reach of the exceptions
 ==============================================
 
-The block has three timing modes. Until commit 550b515 the shift mode held
+The block has three timing modes. Until commit 5d9af3a the shift mode held
 ``scan_en`` high, so the functional mode, which holds ``test_mode`` low, and
 the shift mode between them left scan capture to the timer's own reading of
 the scan flops. The shift mode now leaves ``scan_en`` free at the shift
@@ -28,8 +28,8 @@ pins are the new endpoints:
 
    * - mode
      - before
-     - scan_en free (550b515)
-     - exceptions cut back (4dc1c8a)
+     - scan_en free (5d9af3a)
+     - exceptions cut back (8d9a828)
    * - func
      - 17,397
      - 17,397
@@ -73,14 +73,14 @@ at a core_clk flop, whose tree is about 0.5 ns longer than hclk's at the
 fast corner. The capture paths themselves hold at the fast corner: the
 observation registers by +0.444 ns (``u_bins.obs_q[0]``), the clock-gate
 enables by +0.455 ns, and the ``hresetn`` bypass into the core logic, timed
-since 4dc1c8a, by +0.062 ns (``u_regs.result_toggle_q``). Setup in the
+since 8d9a828, by +0.062 ns (``u_regs.result_toggle_q``). Setup in the
 shift mode is +13.16 ns at the slow corner. The functional and BIST
 figures did not change.
 
 Once ``scan_en`` switches in a mode, sign-off wants a buffer at its port
 and a budget for it. ``buffer_ports`` leaves it out because the functional
 SDC holds it, so the detailed placement stage now inserts one by hand
-(commit ee95615), and the configuration gives it 10 ns of the 40 ns shift
+(commit 32574ae), and the configuration gives it 10 ns of the 40 ns shift
 period, as for the chains. The crossings check now searches the shift mode
 too, and the two reset bypasses there are listed as scheme ``other``.
 
@@ -102,7 +102,7 @@ as before, with ``scan_en`` free, and after the cut-back.
      - func
      - shift
      - bist
-     - outside the class before 4dc1c8a
+     - outside the class before 8d9a828
    * - Core reset
      - reset pins
      - 3, then 2

@@ -3,7 +3,7 @@ Scan capture on the final netlist
 
 The scan capture simulation ran on the routed netlist of the sign-off
 layout (``build/pnr/final.v`` with its ``scan_chains.txt``), on commit
-68405cd. It loads eight pseudo-random patterns (a 32-bit xorshift, seed 1)
+9b544ac. It loads eight pseudo-random patterns (a 32-bit xorshift, seed 1)
 into all nine chains, gives one capture pulse on ``core_clk`` and then one
 on ``hclk`` with ``test_mode`` high and ``scan_en`` low, and unloads each
 response while the next pattern loads. The cell models run without timing.

@@ -100,8 +100,8 @@ sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so the
 modem top could not read them alone. ``make views`` now writes one SDC per
 mode with the timer's ``write_sdc``, in a session that reads the final
 layout at both corners, its parasitics and then the mode's SDC, and the
-copies are gone. It ran at commit 5805a24 against the routed build of commit
-546c87c (LANES 5) with the constraints of 5805a24, and took 22 s and 29 s in
+copies are gone. It ran at commit 06dbc9d against the routed build of commit
+546c87c (LANES 5) with the constraints of 06dbc9d, and took 22 s and 29 s in
 two runs, about 3 s of it for each constraint session. Both reference
 registers lie within 3 ps of their clock's mean arrival at both corners
 (core_clk 1.9855 ns against 1.9840 ns and hclk 0.8620 ns against 0.8590 ns,

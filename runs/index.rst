@@ -73,7 +73,7 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 (sign-off DRC)
      - 887,779 (sign-off)
    * - :doc:`2026-12-25-scan-capture`
-     - 68405cd
+     - 9b544ac
      - scan capture simulation of the final netlist
      - 
      - 
@@ -88,7 +88,7 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0
      - +0.120 (fast)
    * - :doc:`2026-12-25-exceptions`
-     - 550b515 to 4dc1c8a
+     - 5d9af3a to 8d9a828
      - sign-off timing and crossings on the released layout
      - +0.383 (sign-off)
      - 0
