@@ -239,6 +239,7 @@ scan-capture-faults:
 	scripts/scan_capture_faults.sh $(STAGE_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
 
 # Rebuild everything from the RTL and sign it off
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
@@ -252,4 +253,4 @@ signoff:
 	$(MAKE) scan-capture
 	$(MAKE) scan-capture-faults
 	scripts/xcheck.sh
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
