@@ -52,10 +52,9 @@ set_input_delay {*}$core_outside -min 0.0 $static_inputs
 
 # South: scan chains
 # scan_en and the chains are driven and strobed by the tester at shift speed, which leaves a quarter period outside.
+# The tester times scan_en against core_clk, the clock of eight of the nine chains.
 set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$bus_outside -max [expr {0.25 * $bus_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$bus_outside -min 0.0 -add_delay [get_ports scan_en]
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_chain_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_chain_inputs
@@ -125,3 +124,9 @@ set_false_path -hold -from [get_clocks core_clk] -to $results
 set status_sync [get_pins u_regs.u_sync_status.stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $status_sync
 set_false_path -hold -from [get_clocks core_clk] -to $status_sync
+
+# Scan enable into the bus domain
+# The hclk chain and the bus clock gates take scan_en against core_clk. The tester holds scan_en still around every
+# capture edge, so its wires are bounded by half a bus period and it has no hold check into hclk.
+set_max_delay [expr {0.5 * $bus_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]

@@ -13,9 +13,3 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports bist_mode]
 
 source [file join [file dirname [info script]] common.sdc]
-
-# Scan enable in each domain
-# The tester drives scan_en against each domain's own clock, so the bus budget holds only at hclk registers and the
-# core budget only at core_clk registers.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]

@@ -21,7 +21,7 @@ set classes [dict create \
     u_regs.peak0_*_q/D u_regs.peak1_*_q/D u_regs.best_*_q/D}] \
   "Results copy" [list "result copies" {u_regs.peak0_*_q/D u_regs.peak1_*_q/D u_regs.best_*_q/D}] \
   "Core ready and status" [list "synchronizer first stage" {u_regs.u_sync_status.stage1/D}] \
-  "Scan enable in each domain" [list "scan enables" {*/SCE}] \
+  "Scan enable into the bus domain" [list "scan enables" {*/SCE}] \
 ]
 
 # Record every exception with its file and line as the SDC is read
