@@ -196,8 +196,9 @@ views: $(STAGE_DIR)/gds.stamp
 
 # Hold each Liberty view to the block's own port timing at its corner
 # Both sides are timed alike, the block with its parasitics and the view inside a wrapper. The tolerance covers the
-# long read-data paths, which come out up to 6.5 ps apart in a good view, and the block's least clock period, which
-# the timer gives to 0.01 ns.
+# long read-data paths, which come out up to 6.5 ps apart in a good view, and the least period of hclk, which the view
+# gives up to 8.5 ps longer than the block's own timer. The block's least periods are read in picoseconds, because
+# the timer prints them to 0.01 of its unit.
 CHECK_VIEW_DIR ?= $(VIEW_DIR)
 VIEW_CHECK_DIR ?= $(VIEW_DIR)/check
 VIEW_TOLERANCE_PS = 10

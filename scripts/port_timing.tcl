@@ -78,10 +78,13 @@ if {[info exists ::env(PORT_TIMING_VIEW)]} {
   set scene [list -scenes ports]
 
   # Take the least clock periods from the block's own paths
+  # The report prints two decimals of the time unit, so it is read in picoseconds to keep the view's precision.
+  set_cmd_units -time ps
   with_output_to_variable report {report_clock_min_period -scenes func}
+  set_cmd_units -time ns
   set periods {}
   foreach {-> clock value} [regexp -all -inline -line {^(\S+) period_min = ([-0-9.]+)} $report] {
-    dict set periods $clock $value
+    dict set periods $clock [expr {$value / 1000.0}]
   }
 
   # Write the wrapper around one instance of the block
