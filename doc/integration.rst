@@ -506,7 +506,9 @@ figure differs by more than 10 ps or is missing on one side:
      - ``core_clk``, ``hclk``
 
 The views of this layout agree within 4.7 ps at these ports. Other
-read-data bits come out up to 6.5 ps apart, and the timer gives the block's
-least period to 0.01 ns, which sets the tolerance. The table goes to
+read-data bits come out up to 6.5 ps apart, and the view gives the least
+period of ``hclk`` up to 8.5 ps longer than the block's own timer, on the
+safe side. These set the tolerance. The block's least periods are read in
+picoseconds, because the timer prints them to 0.01 of its unit. The table goes to
 ``build/views/check/check_views.txt``. To check views from another folder,
 give ``CHECK_VIEW_DIR`` and ``VIEW_CHECK_DIR``.
