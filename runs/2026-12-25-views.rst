@@ -146,6 +146,59 @@ or a top, and the check compares counts, not values. A session with the
 fast Liberty alone stops at the first driving cell, which names the slow
 library, and the integration notes say so.
 
+Least period of hclk
+--------------------
+
+On the routed build of commit f06701f, ``make check-views`` failed on the
+least period of ``hclk`` at the slow corner, 6.7200 ns for the block
+against 6.7323 ns in the view. The block's figure was the timer's report,
+which prints two decimals of its unit. Read in picoseconds, the same
+report gives 6723.82 ps, so 3.8 ps of the 12.3 ps were rounding. The check
+now reads the block's least periods in picoseconds, and the view's figures
+are unchanged.
+
+The rest is the view's own. In the session that writes it, the timer's
+least period of ``hclk`` is 6723.82 ps and the model's 6732.30 ps. Taking
+the nine worst endpoints out one by one moves both alike and leaves the
+model 8.47 to 8.48 ps longer each time, so the model keeps the block's
+paths. The gap does not move with the uncertainty, the data-path derate or
+the clock port's slew. It is 4.4 ps without derates and grows with the
+derate on the clock paths (8.5 ps at 5%, 12.5 ps at 10%). ``core_clk``
+agrees to 0.01 ps. The view is therefore long on the safe side, and the
+10 ps tolerance now covers this gap in place of the rounding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views checked
+     - largest difference (ps)
+     - result
+   * - ``make views``, block period rounded
+     - 12.3 (least period of ``hclk``, slow)
+     - 27 passed, 1 failed
+   * - ``make views``, block period in ps
+     - 8.5 (least period of ``hclk``, slow)
+     - 28 passed, 0 failed
+   * - fast view from a session with both corners
+     - 4,820 (least period of ``core_clk``)
+     - 26 passed, 2 failed
+   * - OpenROAD, slow, driving cells in
+     - 2,219 (``ahb_hrdata[0]``, early, fall)
+     - 15 passed, 13 failed
+   * - OpenROAD, slow, driving cells out
+     - 2,049 (``ahb_hrdata[0]``, early, fall)
+     - 20 passed, 8 failed
+
+.. code-block:: text
+
+   slow   minimum_period       hclk           -       6.7238    6.7323     8.48
+   fast   minimum_period       hclk           -       2.8087    2.8153     6.63
+   28 passed, 0 failed
+
+The cause of the model's extra clock-path time inside the writer was not
+found, and only 1.5 ps of the tolerance are left over it at the slow
+corner.
+
 Open
 ----
 
