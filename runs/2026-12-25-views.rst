@@ -149,7 +149,7 @@ library, and the integration notes say so.
 Least period of hclk
 --------------------
 
-On the routed build of commit f06701f, ``make check-views`` failed on the
+On the newest routed build, checked at commit f06701f, ``make check-views`` failed on the
 least period of ``hclk`` at the slow corner, 6.7200 ns for the block
 against 6.7323 ns in the view. The block's figure was the timer's report,
 which prints two decimals of its unit. Read in picoseconds, the same
