@@ -156,3 +156,13 @@ The flow repairs timing first at the clock tree, where setup is +0.91 ns,
 and sign-off of the routed layout gives +0.383 ns. The placement stage alone
 does not meet the -0.43 ns mark on this floorplan; with the first floorplan
 of 80 um channels it read +0.669 ns.
+
+Final layout
+------------
+
+The layout that was signed off last routes globally with no overflow, and
+its flow stops on any. Its global route, placed timing and clock trees
+(insertion delay and skew at slow and fast, each macro's early clock against
+its plan, the worst slew per corner) are in
+:doc:`2026-12-25-global-route`. The overflow limit of the flow above was
+150, not 100 as written there, against 147 gcells measured.
