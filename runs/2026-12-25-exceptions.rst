@@ -184,16 +184,45 @@ endpoints outside in func, shift and bist.
 After the cut-back, sign-off's ``exceptions``, ``constrained``, ``sdc``,
 ``clocks``, ``corners``, ``parasitics`` and ``crossings`` checks pass.
 
+scan_en in the rebuilt layout
+-----------------------------
+
+The first rebuild still gave ``scan_en`` an input delay against both
+clocks, and the hold checks from its hclk budget to core_clk flops missed by
+up to 1.05 ns. A false path between the two clocks through the ``scan_en``
+port did not help: sign-off matched it to no path and read the same paths
+as unbounded crossings. Since commit 78cd0ed the tester's timing of
+``scan_en`` is stated once, against core_clk, the clock of eight of the nine
+chains, and the paths into hclk registers are bounded like the other
+crossings (``Scan enable into the bus domain``: half a bus period, no hold
+check). They end at 448 scan-enable pins and one clock-gate test enable,
+all in the class that the reason names:
+
+.. code-block:: text
+
+   exception report: shift  common.sdc:131 Scan enable into the bus domain  set_max_delay     449 endpoints (gate test enable 1, scan enable 448), 0 outside scan enables
+   exception report: func, 426 endpoints under an exception, 0 outside their class
+   exception report: shift, 6071 endpoints under an exception, 0 outside their class
+   exception report: bist, 426 endpoints under an exception, 0 outside their class
+
+Sign-off's timing checks on the layout of commit cc85ba8 with these
+constraints (``--only`` with an own output folder):
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          30 of 30 items passed
+   PASS  constrained  26 of 26 items passed
+   figures: setup_slack_ns=0.38104 hold_slack_ns=0.1103 timed_endpoints=58555 exceptions=26 excepted_endpoints=15624
+
+The final figures of the layout rebuilt with them are in the sign-off
+record.
+
 Open
 ----
 
-- ``slack`` fails on the ``scan_en`` hold misses above until the layout is
-  rebuilt with these constraints.
-- ``electrical`` fails on the old layout at the port buffer of ``scan_en``
-  and at 304.7 fF (300 allowed) on the net of the gate test enable
-  (``rebuffer15439``), which was constant in every mode before. The hand
-  buffer was tried on the global placement database only, and the
-  capacitance is left to the flow's repair, so both wait for the rebuilt
-  layout.
-- ``record`` will differ from ``runs/signoff.csv`` in ``timed_endpoints``,
-  ``exceptions`` and ``excepted_endpoints`` until a full run is recorded.
+Nothing. The ``slack`` and ``electrical`` misses of the old layout and the
+``record`` difference were cleared by the rebuilt layout and the recorded
+sign-off run.
