@@ -151,6 +151,12 @@ as before, with ``scan_en`` free, and after the cut-back.
      - 5, 10, 5
      - 5
      - 5 scan-enable pins
+   * - Scan enable into the bus domain (78cd0ed)
+     - scan enables
+     - 0
+     - 449
+     - 0
+     - none
 
 The command word reaches the 97 core registers that load on the
 synchronized request (the configuration shadow, the two start pulses, the
