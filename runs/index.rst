@@ -87,6 +87,9 @@ functional mode. Area is the standard-cell area from the run's own report.
      - +0.371
      - 0
      - +0.120 (fast)
+     - 
+     - 
+     - 
    * - :doc:`2026-12-25-exceptions`
      - 5d9af3a to 8d9a828
      - sign-off timing and crossings on the released layout
@@ -95,4 +98,13 @@ functional mode. Area is the standard-cell area from the run's own report.
      - +0.385 (func), -1.053 in shift on scan_en until the rebuild
      - 
      - 
+     - 
+   * - :doc:`2026-12-25-global-route`
+     - cc85ba8
+     - GDS, the flow's own timing
+     - +0.409
+     - 0
+     - +0.100 (fast)
+     - 0 at global route, 0 after routing
+     - 0 (router)
      - 
