@@ -1393,7 +1393,7 @@ module baltrum_acq_tb;
       @(posedge hclk);
       deviations += (irq !== 1'b0) + (bist_done !== 1'b0) + (bist_fail !== 1'b0) + (ahb_hreadyout !== 1'b1) +
                     (ahb_hresp !== 1'b0) + (dm_valid !== 1'b0) + (dm_frame !== 1'b0) + (dm_re != 12'h0) +
-                    (dm_im != 12'h0) + (ahb_hrdata != 32'h0);
+                    (dm_im != 12'h0) + (ahb_hrdata != 32'h0) + (scan_out != 9'h0);
     end
     note($sformatf("outputs before reset: dm_re 0x%03h dm_im 0x%03h hrdata 0x%08h irq %b bist_done %b scan_out 0x%03h",
                    dm_re, dm_im, ahb_hrdata, irq, bist_done, scan_out));
