@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``baltrum_acq`` is a hard block of 2383.20 x 1515.78 um (sign-off run of
-commit 546c87c) that sits between the digital front end (west) and the OFDM
+commit 441e8e1) that sits between the digital front end (west) and the OFDM
 demodulator (east), with its register block on the modem's AHB-Lite fabric
 (north) and its test ports on the south edge. Its signal pins are on Metal2,
 Metal3 and Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is
@@ -12,7 +12,7 @@ south-west corner, and positions along an edge are pin centres.
 Pins
 ----
 
-Each pin of the routed layout (sign-off run of commit 546c87c) is placed as
+Each pin of the routed layout (sign-off run of commit 441e8e1) is placed as
 follows. Metal2 pins are 0.20 um wide and 0.72 um deep, and Metal3 and Metal5
 pins 0.72 um deep and 0.20 um wide. The abstract gives every bit's exact
 place.
@@ -31,7 +31,7 @@ place.
    * - east
      - Metal3
      - ``dm_im[11:0]``, ``dm_re[11:0]``
-     - y 415.38 to 522.48, in no bit order
+     - y 413.28 to 524.58, in no bit order
    * - east
      - Metal3
      - ``dm_valid``, ``dm_frame``
@@ -39,25 +39,26 @@ place.
    * - north
      - Metal2
      - ``hresetn``
-     - x 1158.72
+     - x 1216.32
    * - north
      - Metal2
      - ``ahb_hwdata[31:0]``
-     - x 1161.12 to 1218.72, except bits 31 to 29 (810.72 to 815.52),
-       25 (1264.32), 1 and 2 (1348.32, 1350.72) and 28 (1489.92)
-   * - north
-     - Metal2
-     - ``ahb_hready``
-     - x 1221.12
+     - x 1218.72 to 1281.12, except bits 31 to 29 (810.72 to 815.52),
+       1 (1408.32) and 28 (1489.92)
    * - north
      - Metal2
      - ``ahb_hrdata[31:0]``, ``ahb_haddr[11:0]``
-     - x 1223.52 to 1329.12, the address within 1242.72 to 1278.72
+     - x 1283.52 to 1386.72, the address within 1309.92 to 1343.52
    * - north
      - Metal2
-     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize[2:0]``,
-       ``ahb_htrans[1]``, ``ahb_hwrite``, ``irq``, ``hclk``
-     - x 1331.52 to 1357.92, in the order listed
+     - ``ahb_hready``
+     - x 1389.12
+   * - north
+     - Metal2
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize[0]`` to
+       ``ahb_hsize[2]``, ``ahb_htrans[1]``, ``ahb_hwrite``, ``hclk``, ``irq``
+     - x 1391.52 to 1415.52, in the order listed, with ``ahb_hwdata[1]``
+       between ``ahb_htrans[1]`` and ``ahb_hwrite``
    * - north
      - Metal2
      - ``ahb_htrans[0]``
@@ -83,10 +84,10 @@ Supplies
 The block's supply pins are vertical TopMetal1 straps that run over nearly
 its full height. Your grid must join every one of them on TopMetal2 through
 TopVia2. TopMetal2 is left entirely to you, and the block draws nothing on
-TopMetal2 or TopVia2 (sign-off run of commit 546c87c). The abstract
+TopMetal2 or TopVia2 (sign-off run of commit 441e8e1). The abstract
 obstructs Metal1 to TopMetal1 over the whole block.
 
-The straps of the routed layout (sign-off run of commit 546c87c) are:
+The straps of the routed layout (sign-off run of commit 441e8e1) are:
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +135,7 @@ core edge at x 20.16 um.
 The budget for static IR drop is 3% of 1.2 V on each rail, from the pads to
 the cells. The block was held to that limit on its own, fed ideally at all
 its TopMetal1 pin shapes, and uses a small part of it (sign-off run of
-commit 546c87c):
+commit 441e8e1):
 
 .. list-table::
    :header-rows: 1
@@ -145,22 +146,22 @@ commit 546c87c):
      - left to your grid
    * - VDD
      - 3% (36 mV)
-     - 0.061% (0.735 mV)
-     - 2.94% (35.27 mV)
+     - 0.058% (0.699 mV)
+     - 2.94% (35.30 mV)
    * - VSS
      - 3% (36 mV)
-     - 0.060% (0.714 mV)
-     - 2.94% (35.29 mV)
+     - 0.056% (0.667 mV)
+     - 2.94% (35.33 mV)
 
-The block takes 42.9 mW at the typical corner on the workload run (sign-off
-run of commit 546c87c).
+The block takes 43.7 mW at the typical corner on the workload run (sign-off
+run of commit 441e8e1).
 
 Clocks
 ------
 
 ``core_clk`` (8.695 ns, 115 MHz) and ``hclk`` (20.833 ns, 48 MHz) are
 asynchronous to each other, and both run at 40 ns in scan shift (sign-off
-configuration, sign-off run of commit 546c87c). Each has its own buffered
+configuration, sign-off run of commit 441e8e1). Each has its own buffered
 tree inside the block. Drive ``fe_*`` and capture ``dm_*`` with registers
 on the same tree as ``core_clk``, and connect the AHB-Lite signals to
 registers on the fabric's ``hclk`` tree.
@@ -179,28 +180,31 @@ your own registers by this insertion delay:
      - register arrivals, clock report (ns)
    * - core_clk
      - slow, 1.08 V, 125 C
-     - 2.048
-     - 0.286
-     - 2.006 to 2.399
+     - 1.944
+     - 0.218
+     - 1.921 to 2.237
    * - core_clk
      - fast, 1.32 V, -40 C
-     - 0.880
-     - 0.097
-     - 0.814 to 0.958
+     - 0.852
+     - 0.069
+     - 0.769 to 0.915
    * - hclk
      - slow, 1.08 V, 125 C
-     - 0.875
-     - 0.015
-     - 0.886 to 0.909
+     - 0.880
+     - 0.012
+     - 0.899 to 0.915
    * - hclk
      - fast, 1.32 V, -40 C
-     - 0.363
-     - 0.023
-     - 0.348 to 0.371
+     - 0.367
+     - 0.012
+     - 0.358 to 0.374
 
-All figures in this table come from the sign-off run of commit 546c87c. The
+All figures in this table come from the sign-off run of commit 441e8e1. The
 first two columns of figures are the sign-off timer's, in the functional
-mode, and the shift and bist modes agree with them within 1 ps. The last
+mode, and the bist mode agrees with them within 1 ps. The shift mode gives
+the same insertion delays, but it counts every scan register as a port
+register, so ``core_clk``'s registers there lie up to 0.251 ns (slow) and
+0.102 ns (fast) off the mean. The last
 column is the flow's clock report, which takes the late arrival on the
 flow's own parasitics, so its figures differ from the sign-off timer's by up
 to 0.04 ns. The Liberty views count their arcs from the clock pins, so they
@@ -210,7 +214,7 @@ Port budgets
 ------------
 
 The block was closed against the budgets below (sign-off configuration,
-sign-off run of commit 546c87c). An input delay is the time that your logic
+sign-off run of commit 441e8e1). An input delay is the time that your logic
 may take from its clock edge to the pin, and an output delay the time that
 your logic needs from the pin to its clock edge. Every minimum delay is
 0 ns. Every input was driven by ``sg13g2_buf_4`` and every output loaded
@@ -252,7 +256,11 @@ with 10 fF.
      - core_clk
      - output 4.348
      - output 20.0
-   * - ``test_mode``, ``scan_en``, ``bist_mode``
+   * - ``scan_en``
+     - core_clk
+     - held constant
+     - input 10.0
+   * - ``test_mode``, ``bist_mode``
      - static
      - held constant
      - held constant
@@ -303,7 +311,7 @@ Scan and BIST
 For scan shift, hold ``test_mode`` and ``scan_en`` high and ``bist_mode``
 low, and shift at 25 MHz (40 ns) on both clocks (specification, section
 Modes). Every clock gate is then open. The chains of the routed layout
-(sign-off run of commit 546c87c) are:
+(sign-off run of commit 441e8e1) are:
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +418,7 @@ file for their port budgets, and the views hold all of their constraints.
 
 The port budgets count from the clock pin of one register of the block
 (``-reference_pin``), the one nearest the mean clock arrival at both
-corners:
+corners in that mode:
 
 .. list-table::
    :header-rows: 1
@@ -418,9 +426,10 @@ corners:
    * - clock
      - reference register
    * - core_clk
-     - ``g_lane[1].u_lane.prod_common_q[16]$_DFF_PP0_``
+     - ``u_host_reset.stage2$_DFF_PN0_`` (func and shift),
+       ``u_regs.u_sync_core.stage2[1]$_DFF_PP0_`` (bist)
    * - hclk
-     - ``u_regs.best_score_q[34]$_DFFE_PN0P_``
+     - ``u_regs.best_score_q[111]$_DFFE_PN0P_``
 
 The views therefore apply to the block's netlist (``baltrum_acq.v``) with
 its parasitics, for example in a flat analysis of the top, and not to the
@@ -429,8 +438,8 @@ Liberty views. The driving cells name the slow standard-cell library
 library, even to time the fast corner. A session with the fast Liberty alone
 stops at the first ``set_driving_cell``.
 
-The timer merges the hold exceptions that share a clock, so the 16
-exception commands of each mode come out as 13 in its view. The views of
+The timer merges the hold exceptions that share a clock, so the 18
+exception commands of each mode come out as 15 in its view. The views of
 this layout hold these constraints:
 
 .. list-table::
@@ -444,21 +453,21 @@ this layout hold these constraints:
      - commands in all
    * - func
      - 2
-     - 182
+     - 180
      - 144
-     - 13
+     - 15
      - 518
    * - shift
      - 2
-     - 182
+     - 180
      - 144
-     - 13
+     - 15
      - 517
    * - bist
      - 2
-     - 182
+     - 180
      - 144
-     - 13
+     - 15
      - 518
 
 ``make check-views`` reads each view with the view netlist and the Liberty
@@ -505,7 +514,7 @@ figure differs by more than 10 ps or is missing on one side:
    * - least period
      - ``core_clk``, ``hclk``
 
-The views of this layout agree within 4.7 ps at these ports. Other
+The views of this layout agree within 5.0 ps at these ports. Other
 read-data bits come out up to 6.5 ps apart, and the view gives the least
 period of ``hclk`` up to 8.5 ps longer than the block's own timer, on the
 safe side. These set the tolerance. The block's least periods are read in
