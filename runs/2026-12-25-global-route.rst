@@ -5,7 +5,11 @@ The layout before this run left 182 gcell edges over by 310 tracks at global
 route, and the flow let up to 150 such gcells pass to the detailed router
 (the route record gave this limit as 100, which was wrong). The flow now
 stops on any overflow. The layout of commit cc85ba8 routes globally with
-none, at 4 threads, from the floorplan to the GDS in about 3 minutes.
+none, at 4 threads, from the floorplan to the GDS in about 3 minutes. Commit
+78cd0ed changed the constraints of ``scan_en`` and so rebuilt the layout
+from global placement; that layout, which was signed off on commit 441e8e1,
+also routes globally with no overflow, and the figures of the Timing and
+Clock trees sections are its own, from the clean-checkout run.
 
 .. image:: 2026-12-25-final-layout.png
    :width: 600
@@ -63,6 +67,8 @@ outside the flow; the others are flow runs from the stage that changed.
      - 1 track on 1 edge, in the strip at the height of the ``fe_`` pins
    * - no cells in the rows above u_bank0 (commit cc85ba8)
      - 0
+   * - ``scan_en`` constraints of commit 78cd0ed, signed off on 441e8e1
+     - 0
 
 Two trials did not help and are not in the flow: more rounds of the router
 (``-congestion_iterations`` 50 and 100 ended at the same 2 tracks), and a
@@ -83,29 +89,32 @@ Metal4 and Metal5 0.15) are unchanged.
 Timing
 ------
 
-The flow's own timing of this layout, with extracted parasitics:
+The flow's own timing of the signed-off layout (commit 441e8e1), with
+extracted parasitics:
 
 .. code-block:: text
 
    placement, ideal clocks, before repair: worst slack max -0.194  (was -1.640)
-   func_slow    setup wns   0.409 tns     0.000   hold wns   0.317 tns     0.000
-   func_fast    setup wns   3.368 tns     0.000   hold wns   0.100 tns     0.000
-   shift_slow   setup wns  18.874 tns     0.000   hold wns   0.317 tns     0.000
-   shift_fast   setup wns  19.370 tns     0.000   hold wns   0.100 tns     0.000
+   func_slow    setup wns   0.614 tns     0.000   hold wns   0.322 tns     0.000
+   func_fast    setup wns   3.374 tns     0.000   hold wns   0.101 tns     0.000
+   shift_slow   setup wns   4.645 tns     0.000   hold wns   0.321 tns     0.000
+   shift_fast   setup wns   7.957 tns     0.000   hold wns   0.101 tns     0.000
 
 The worst placed path is still the bin update into a bank's data pins
 (``u_bins.u_bank0.u_macro/A_DIN[11]``). Hold repair added 97 cells at the
-clock tree and 382 after routing. The shift mode now times ``scan_en`` (see
-the record of the capture timing) against each domain's own clock.
+clock tree and 373 after routing. Shift setup is now 4.6 ns at the slow
+corner, since ``scan_en`` is timed against core_clk at 10 ns of the 40 ns
+period. Sign-off gives +0.725 ns of setup and +0.113 ns of hold (see the
+sign-off record).
 
 Clock trees
 -----------
 
-From ``make clock-report`` on the final layout, with the flow's parasitics.
-Insertion delay is the clock arrival at the registers' clock pins. The
-macros are planned early at the clock tree stage by their ideal hold slack
-plus a margin of 0.15 ns; the achieved figure is the macro clock's lead on
-the register mean.
+From ``make clock-report`` on the signed-off layout (commit 441e8e1), with
+the flow's parasitics. Insertion delay is the clock arrival at the
+registers' clock pins. The macros are planned early at the clock tree stage
+by their ideal hold slack plus a margin of 0.15 ns; the achieved figure is
+the macro clock's lead on the register mean.
 
 .. list-table::
    :header-rows: 1
@@ -117,24 +126,24 @@ the register mean.
      - worst slew in the tree (ns)
    * - core_clk
      - slow
-     - 1.918 / 1.969 / 2.248
-     - 0.330
-     - 0.300 at ``clkbuf_leaf_26__000466_/A``
+     - 1.921 / 1.975 / 2.237
+     - 0.316
+     - 0.298 at ``clkbuf_leaf_30__000466_/A``
    * - core_clk
      - fast
-     - 0.767 / 0.817 / 0.917
-     - 0.151
-     - 0.152 at ``clkbuf_leaf_4__000466_/A``
+     - 0.769 / 0.820 / 0.915
+     - 0.146
+     - 0.157 at ``clkbuf_leaf_4__000466_/A``
    * - hclk
      - slow
-     - 0.897 / 0.905 / 0.913
+     - 0.899 / 0.910 / 0.915
      - 0.016
-     - 0.160 at ``clkbuf_0_hclk/A``
+     - 0.164 at ``clkbuf_0_hclk/A``
    * - hclk
      - fast
-     - 0.357 / 0.366 / 0.372
-     - 0.015
-     - 0.063 at ``clkbuf_0_hclk/A``
+     - 0.358 / 0.368 / 0.374
+     - 0.016
+     - 0.065 at ``clkbuf_0_hclk/A``
 
 .. list-table::
    :header-rows: 1
@@ -149,40 +158,40 @@ the register mean.
      - 0.347
    * - u_bins.u_bank0
      - 0.540
-     - 0.470
-     - 0.190
+     - 0.469
+     - 0.191
    * - u_bins.u_bank1
      - 0.494
-     - 0.375
-     - 0.150
+     - 0.357
+     - 0.143
    * - u_bins.u_bank2
      - 0.487
-     - 0.474
-     - 0.247
+     - 0.468
+     - 0.249
    * - u_bins.u_bank3
      - 0.547
-     - 0.301
-     - 0.100
+     - 0.313
+     - 0.104
    * - u_bins.u_bank4
      - 0.530
-     - 0.364
-     - 0.162
+     - 0.374
+     - 0.164
    * - u_nsss.u_re0
      - 0.287
-     - 0.339
-     - 0.138
+     - 0.337
+     - 0.137
    * - u_nsss.u_re1
      - 0.098
-     - 0.138
-     - 0.054
+     - 0.132
+     - 0.052
 
 The plan is a latency target at the clock tree stage, where delays are
 estimated; the tree builder reaches it only in part, and the leads shrink
 at the fast corner with the whole tree. Hold into the macros is then
 repaired with the routed parasitics and passes at every corner. The shift
 and BIST modes give the same figures as the functional mode. The worst
-slew at a register's clock pin is the sign-off figure (see the sign-off
-record).
+slew at a register's clock pin is the sign-off figure: 87.4 ps at the
+typical corner against 150 (see the sign-off record).
 
 Not checked here
 ----------------

@@ -108,3 +108,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 at global route, 0 after routing
      - 0 (router)
      - 
+   * - :doc:`2026-12-25-final-signoff` (pass)
+     - 441e8e1
+     - clean-checkout ``make signoff``: SIGNOFF PASS, recorded
+     - +0.725 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 0 at global route, 0 after routing
+     - 0 (sign-off DRC)
+     - 903,404 (sign-off)

@@ -10,64 +10,81 @@ frame-phase hypotheses at six timing combinations in five parallel lanes. An
 AHB-Lite register block reports the best two timing bins and the best four
 hypotheses, with an interrupt.
 
-<img src="runs/2026-12-25-routed.png" width="480" alt="routed layout">
+<img src="runs/2026-12-25-final-layout.png" width="480" alt="routed layout">
 
-The picture is the routed block of run
-[2026-12-25-route](runs/2026-12-25-route.rst): the bank column on the west
-edge, the RE macros in the north-east corner and the delay line on the south
-edge.
+The picture is the final routed block, from the clean-checkout sign-off
+run of commit 441e8e1 ([sign-off record](runs/2026-12-25-final-signoff.rst),
+[global route record](runs/2026-12-25-global-route.rst)). The bank column
+stands on the west edge with a band of wires east of it, the RE macros in
+the north-east corner and the delay line on the south edge.
 
 ## Targets and results
 
-**The block is signed off.** `make signoff` from a clean checkout rebuilt
-the block and ended with `SIGNOFF PASS` on commit 546c87c: 30 checks
-passed, and lock, frozen, rebuilt and levels had nothing to judge there
-(lock passes in the working tree and in CI). The figures come from that run,
-recorded in [runs/2026-12-25-signoff.rst](runs/2026-12-25-signoff.rst),
-unless another run is named.
+**The block is signed off.** `make signoff` from a clean checkout of commit
+441e8e1, with the lock folder beside it, rebuilt the block from the RTL and
+ended with `SIGNOFF PASS`, and its figures were written to
+`runs/signoff.csv` with `--record`. Figures below come from that run
+([sign-off record](runs/2026-12-25-final-signoff.rst)) unless another run
+is named. The release run is described under Release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup slack +0.383 ns, hold slack +0.126 ns; 63 of 63 slack items pass in func, shift and bist at the slow, typical and fast corners | sign-off |
-| NSSS latency | at most 345,000 cycles | 333,477 cycles (LANES 5) | bench run `workload`, goal passes |
-| pass-through latency | constant, at most 6 cycles | 5 cycles for every sample | bench run `passthrough` |
-| bit-exact results | against the reference model | all eleven bench runs pass on the RTL, and on the synthesized and final netlists from random and all-ones starts | sign-off bench, gatesim |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off `mutants` |
-| size | about 33,000 cells (planned) | 55,026 cells at LANES 5, the value nearest the plan; the planned size is corrected, nothing padded or cut | [synthesis](runs/2026-12-25-synthesis-lanes.rst) |
-| outline | 53% utilization, about 1.6:1 | core 2342.88 x 1470.42 um (1.59:1) at 53.0% | [placement](runs/2026-12-25-placement.rst) |
-| slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | slice report |
-| static IR drop | within 3% per rail | 0.07% (0.87 mV) | sign-off `ir`, [route](runs/2026-12-25-route.rst) |
-| power | (reported) | 42.9 mW on the workload run | sign-off `power` |
-| routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna nets, TopMetal2 empty | sign-off `routing`, `antenna`, own check |
-| DRC and LVS | clean, no waiver | both pass | sign-off `drc`, `lvs` |
-| clock slew | 150 ps at typical on clock pins (sign-off) | 24 of 24 clock items pass | sign-off `clocks` |
-| scan | every chain shifts | 9 chains (8 x 650 flops on core_clk, 448 on hclk) shift at their lengths | own scan shift simulation |
-| scan capture | (none set) | 8 random loads captured in both domains. A stuck-at 0 on the adder's sum bit 20 or on lane 0's clock-gate enable changes the unloaded response. There is no ATPG set and no coverage figure. | [scan capture](runs/2026-12-25-scan-capture.rst) |
+| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup slack +0.725 ns, hold slack +0.113 ns; 63 of 63 slack items pass in func, shift and bist at the slow, typical and fast corners | sign-off, 441e8e1 |
+| NSSS latency | at most 345,000 cycles | 333,477 cycles (LANES 5) | sign-off goal, bench run `workload`, 441e8e1 |
+| outline | die area at most 3,612,500 um2 (53% utilization at RTL freeze) | 2383.20 x 1515.78 um, 3,612,407 um2 | sign-off goal, 441e8e1 |
+| pass-through latency | constant, at most 6 cycles | 5 cycles for every sample | bench run `passthrough`, 441e8e1 |
+| bit-exact results | against the reference model | all eleven bench runs pass on the RTL, and on the synthesized and final netlists from random and all-ones starts | sign-off `bench`, `gatesim`, 441e8e1 |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | sign-off `coverage`, 441e8e1 |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20; the five survivors have no effect at a port and are listed with their reasons | sign-off `mutants`, 441e8e1 |
+| size | at most 66,000 cells (twice the planned 33,000) | 55,026 cells at LANES 5 | sign-off `size`, 441e8e1 |
+| global route | no overflow | 0 gcells over; 0 router violations | [global route](runs/2026-12-25-global-route.rst), 441e8e1 |
+| slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | slice report, 441e8e1 |
+| static IR drop | within 3% per rail | VDD 0.058% (0.70 mV), VSS 0.056% (0.67 mV) | sign-off `ir`, 441e8e1 |
+| power | (reported) | 43.7 mW on the workload run at typical | sign-off `power`, 441e8e1 |
+| routing | Metal1 to Metal5, nothing on TopMetal2 | 0 violations, 0 antenna nets, TopMetal2 and TopVia2 empty | sign-off `routing`, `antenna`, own TopMetal2 check, 441e8e1 |
+| DRC and LVS | clean, no waiver | both pass | sign-off `drc`, `lvs`, 441e8e1 |
+| clock slew | 150 ps at typical on clock pins | 87.4 ps worst; 24 of 24 clock items pass | sign-off `clocks`, 441e8e1 |
+| timing exceptions | each with a reason, ending where it says | 26 exceptions over 15,624 of 58,555 timed endpoints; 0 endpoints outside their reason's class in any mode | sign-off `exceptions`, own exception report, 441e8e1 |
+| scan shift | every chain shifts | 9 chains (8 x 650 flops on core_clk, 448 on hclk) shift at their lengths | own scan shift simulation, 441e8e1 |
+| scan capture | (none set) | 8 random loads captured in both domains match the fault-free response; stuck-at 0 on bin sum bit 20 and on lane 0's clock-gate enable change it | own scan capture simulation, [scan capture](runs/2026-12-25-scan-capture.rst), 441e8e1 |
+| hand-off views | Liberty agrees with the block at its ports | 28 of 28 port figures within 10 ps at slow and fast | own view check, [views](runs/2026-12-25-views.rst), 441e8e1 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model
 and its vectors; the full RTL at LANES 5, which is frozen; the testbench with
-eleven runs; constraints of the three modes; synthesis; floorplan, power
-grid, scan swap and stitching, slice placement, placement, clock trees,
+eleven runs; constraints of the three modes, with scan capture timed in the
+shift mode; synthesis; floorplan, power grid, scan swap and stitching, slice
+placement, placement, clock trees, global routing with no overflow, detailed
 routing, antenna repair, ECO repair, extraction, GDS and the hand-off views;
-the project's own checks (scan shift through all nine chains, four-state
-check of the control outputs, slice report, clock report, TopMetal2 check,
-constraint and floorplan checks); and every sign-off check. `signoff/` has
-no pending list.
+the project's own checks (scan shift and scan capture through all nine
+chains, planted capture faults, four-state check of the control outputs,
+slice report, clock report, TopMetal2 check, exception report, view check,
+constraint and floorplan checks); and every sign-off check. `signoff/` has no
+pending list.
 
 Open, and not covered by a sign-off check:
 
-- Capture-mode scan patterns are not generated. The capture simulation
-  (`make scan-capture`) runs eight random loads against the fault-free
-  response, and planted faults on the bin adder's sum bit 20 and on lane 0's
-  clock-gate enable change that response, but there is no ATPG pattern set
-  and no fault coverage figure.
-- The placement stage alone reads -1.64 ns before timing repair on the final
-  floorplan; timing is repaired from the clock-tree stage on (see the route
-  record).
-- Four mutants of the full draw survive, each with no effect at a port (see
-  the sign-off record).
+- No ATPG pattern set and no fault coverage figure exist. The capture
+  simulation runs eight random loads, and planted faults show only that the
+  bin adder's observation registers and a lane's clock-gate enable are seen.
+- After a BIST the core must be reset before a search or sweep: lowering
+  `bist_mode` alone leaves the BIST controller's memory enable high, and a
+  search then reads wrong data. This was seen in a scratch testbench run;
+  the interface specification and the integration notes state the rule, and
+  the RTL is unchanged.
+- Five mutants survive, none with an effect at a port; the bench may not
+  look inside the design (see the sign-off record).
+- The Liberty view gives hclk's least period 8.5 ps longer than the block's
+  own timing, on the safe side; the view check allows 10 ps.
+
+## Release 1.0
+
+This commit is the candidate for release 1.0. Its release runs, a
+`make signoff` from a clean checkout with the lock judged and
+`make signoff SIGNOFF_FLAGS=--release`, are recorded in the next commit.
+`make views` builds what the modem top takes, and
+[doc/integration.rst](doc/integration.rst) tells how to take it.
 
 ## RTL freeze
 
@@ -75,7 +92,7 @@ The RTL is frozen at LANES 5. Synthesis gives 55,034 cells by its own count
 (sign-off counts 55,026), 53,223 of them without buffers and ties, and
 736,849 um2 of standard cells. The eight macros take 1,006,218 um2. At 53%
 utilization, with every flop at its scan-flop area, this gives the core of
-2342.88 x 1470.42 um that `flow/outline.mk` holds.
+2342.88 x 1470.42 um that `flow/outline.mk` holds, derived in the plan.
 
 ## Building and testing
 
@@ -85,7 +102,7 @@ test vectors and compares them, runs the sign-off command's function checks
 through detailed placement with its constraint checks in every mode, the
 equivalence check of the placed netlist, the scan shift simulation, an early
 sign-off run on the placed design and the floorplan check. `.ci/run` installs
-pytest and calls it.
+pytest and numpy and calls it.
 
 | target | what it does |
 |---|---|
@@ -93,15 +110,17 @@ pytest and calls it.
 | `make place` | floorplan through detailed placement into `build/pnr/`, with a timing report and a picture |
 | `make route` | clock trees, routing, ECO repair, extraction and the GDS |
 | `make views` | the hand-off views in `build/views/` |
-| `make check-views` | the Liberty views against the block's own port timing |
-| `make signoff` | everything from the RTL, the project's own checks, then `signoff run` |
-| `make scan-capture` | the scan capture simulation of `build/pnr/final.v` against its own fault-free response |
+| `make check-views` | the constraint views read alone, and the Liberty views against the block's own port timing |
+| `make clock-report` | insertion delay, skew, macro clocks and slew of both trees at both corners |
+| `make exception-report` | the endpoints under each timing exception in every mode, held to the class of its reason |
+| `make scan-capture` | the scan capture simulation of the final netlist against its own fault-free response |
 | `make scan-capture-faults` | the same with stuck-at faults planted in copies of the netlist, each of which must change the response |
+| `make signoff` | everything from the RTL, the project's own checks, then `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make check` | the landing checks |
-| `make exception-report` | the endpoints under each timing exception in every mode, held to the class of its reason, into `build/exceptions/` |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. From the floorplan to the GDS the
+flow takes about 3 minutes at 4 threads, and a whole sign-off run about 25.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
