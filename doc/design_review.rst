@@ -32,9 +32,11 @@ First review
        channels are 140, 200 and 110 um instead of 80 um.
      - run 2026-12-25-route: with 80 um channels the first global route
        overflowed 3,766 tracks at the channel mouths. Channels of 140, 200
-       and 110 um with the bank selects east of the column leave about 60
-       to 150 gcells a track or two over, which the detailed router
-       resolves with no violation
+       and 110 um with the bank selects east of the column left 60 to 150
+       gcells a track or two over. Run 2026-12-25-global-route: with a band
+       of wires east of the column, the west strip open, no via stacks in
+       either and no channel cuts of their own, global route has no
+       overflow, and the flow stops on any
    * - 2
      - ``core_rst_n`` falling 2 ns before an hclk edge let command writes in
        the next two to three hclk cycles get OKAY, and the command was lost
