@@ -117,3 +117,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 at global route, 0 after routing
      - 0 (sign-off DRC)
      - 903,404 (sign-off)
+   * - :doc:`2026-12-25-release` (pass)
+     - 068e700
+     - clean-checkout ``make signoff`` and ``--release``: SIGNOFF PASS
+     - +0.725 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 0 at global route, 0 after routing
+     - 0 (sign-off DRC)
+     - 903,404 (sign-off)

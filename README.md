@@ -25,7 +25,7 @@ the north-east corner and the delay line on the south edge.
 ended with `SIGNOFF PASS`, and its figures were written to
 `runs/signoff.csv` with `--record`. Figures below come from that run
 ([sign-off record](runs/2026-12-25-final-signoff.rst)) unless another run
-is named. The release run is described under Release 1.0.
+is named. The release runs are described under Release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,11 +80,14 @@ Open, and not covered by a sign-off check:
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. Its release runs, a
-`make signoff` from a clean checkout with the lock judged and
-`make signoff SIGNOFF_FLAGS=--release`, are recorded in the next commit.
-`make views` builds what the modem top takes, and
-[doc/integration.rst](doc/integration.rst) tells how to take it.
+Release 1.0 is commit 068e700 ([release record](runs/2026-12-25-release.rst)).
+On fresh clones of it, with the lock folder beside them, `make signoff`
+ended with `SIGNOFF PASS` (31 passed, the recorded figures matched) and
+`make signoff SIGNOFF_FLAGS=--release`, which runs
+`signoff run signoff/baltrum_acq.toml --release`, ended with `SIGNOFF PASS`
+with every release bar met and nothing open in sign-off. Later commits
+change documents and records only. `make views` builds what the modem top
+takes, and [doc/integration.rst](doc/integration.rst) tells how to take it.
 
 ## RTL freeze
 
@@ -120,7 +123,8 @@ pytest and numpy and calls it.
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
 when the content of its inputs changes. From the floorplan to the GDS the
-flow takes about 3 minutes at 4 threads, and a whole sign-off run about 25.
+flow takes about 3 minutes at 4 threads, and `make signoff` about 45
+minutes, most of it in the DRC decks.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
