@@ -342,13 +342,16 @@ gives it (section SRAM BIST). To run it:
 3. Wait for ``bist_done``, which rises 10,247 ``core_clk`` cycles after
    the release and then holds (interface specification, section BIST).
 4. Read ``bist_fail``. It is high if any read mismatched.
-5. Lower ``bist_mode`` and reset the core before any search or sweep.
-   Lowering ``bist_mode`` alone leaves the memories enabled, and a search
-   would then read wrong data.
+5. Lower ``bist_mode``. On release 1.1 parts a search or sweep can follow
+   at once, and ``bist_done`` and ``bist_fail`` hold until the next core
+   reset. On release 1.0 parts reset the core before any search or sweep,
+   since lowering ``bist_mode`` alone leaves the memories on their BIST
+   ports there, and a search would read wrong data.
 
 The bus and the samples are not used in bist mode, and the memories'
 contents are lost. Raising ``bist_mode`` on an idle core that is out of
-reset also starts a BIST, which then reports that run alone.
+reset also starts a BIST, which then reports that run alone. One BIST runs
+after each core reset.
 
 Hand-off views
 --------------

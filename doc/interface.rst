@@ -352,12 +352,19 @@ not used in bist mode.
 BIST can also be started without a reset: raising ``bist_mode`` while the
 core is out of reset and idle starts it within a few cycles, and
 ``bist_fail`` then reports that run alone, whatever functional traffic came
-before. The memories' contents are lost.
+before. The memories' contents are lost. One BIST runs after each core
+reset, so a second one needs a reset before ``bist_mode`` is raised again.
 
-You must reset the core (``core_rst_n`` low) after a BIST and before any
-search or sweep. Lowering ``bist_mode`` alone leaves the BIST controller's
-memory enable high, because its clock gate is already shut, and a search
-that follows then reads wrong data.
+From release 1.1 on, lowering ``bist_mode`` after ``bist_done`` has risen
+returns the memories to their functional ports in the same cycle, and a
+search or sweep can follow with no reset. ``bist_done`` and ``bist_fail``
+keep their values until the next core reset.
+
+Release 1.0 parts differ here. Their BIST controller keeps the memories on
+the BIST ports after ``bist_mode`` falls, because its clock gate is already
+shut, and a search that follows reads wrong data. On those parts you must
+reset the core (``core_rst_n`` low) after a BIST and before any search or
+sweep.
 
 Test mode
 ---------
