@@ -73,6 +73,7 @@ class Netlist:
         self.ports = {}
         self.vectors = {}
         self.instances = {}
+        self.constants = {}
         self.end_of_module = None
         self._parse()
 
@@ -107,7 +108,7 @@ class Netlist:
             if word in DECLARATIONS:
                 self._declaration()
             elif word == "assign":
-                raise NetlistError("the reader takes cells only, not continuous assignments")
+                self._constant()
             else:
                 self._instance()
 
@@ -129,6 +130,18 @@ class Netlist:
                 self.vectors[name] = width
             if self._take()[0] == ";":
                 return
+
+    def _constant(self):
+        """Read an assignment of a constant to one net, as a planted fault writes it."""
+        at = self.tokens[self.position][1]
+        self._take("assign")
+        bits = self._expression()
+        self._take("=")
+        value = self._take()[0]
+        self._take(";")
+        if len(bits) != 1 or bits[0].net is None or not CONSTANT.match(value):
+            raise NetlistError(f"the reader takes only a constant assigned to one net, not the assignment at character {at}")
+        self.constants[bits[0].net] = value
 
     def _instance(self):
         cell = self._take()[0]
@@ -196,6 +209,9 @@ class Netlist:
                         self.drivers[bit.net] = (instance, label)
                     else:
                         self.loads.setdefault(bit.net, []).append((instance, label))
+        for net in self.constants:
+            if net in self.drivers:
+                raise NetlistError(f"net {net} has a constant and a cell driver")
 
     def pin_bit(self, reference):
         """Find INSTANCE/PIN or INSTANCE/PIN[BIT] and return its Bit."""
