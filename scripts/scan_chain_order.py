@@ -64,19 +64,31 @@ def read_report(path):
             for fields in lines[1:]]
 
 
+def read_order(path):
+    with open(path) as order:
+        return [line.split() for line in order][1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("report", help="chain report: chain, domain, length, first and last flop")
     parser.add_argument("output", help="order to write: chain, domain, position and flop")
+    parser.add_argument("--same-as", metavar="ORDER", help="order traced in the reference netlist, to hold this one to")
     args = parser.parse_args()
 
+    # An unreadable netlist exits with 2, and chains that differ from the report or the reference with 3.
     report = read_report(args.report)
     try:
         netlist = read_netlist(args.netlist)
+    except (OSError, NetlistError) as error:
+        print(f"scan chain order: FAIL: {args.netlist}: {error}")
+        sys.exit(2)
+    try:
         traced = [trace(netlist, chain) for chain, _, _, _, _ in report]
     except NetlistError as error:
-        sys.exit(f"scan chain order: {args.netlist}: {error}")
+        print(f"scan chain order: {args.netlist}: {error}")
+        sys.exit(3)
 
     chains = [flops for flops, _ in traced]
 
@@ -91,17 +103,39 @@ def main():
     if scan_flops != sum(len(flops) for flops in chains):
         print(f"scan chain order: {scan_flops} scan flops, of which the chains hold {sum(len(flops) for flops in chains)}")
         errors += 1
+
+    rows = [[str(chain), domain, str(position), str(inverted), flop]
+            for (chain, domain, _, _, _), (flops, inversions) in zip(report, traced)
+            for position, (flop, inverted) in enumerate(zip(flops, inversions))]
+
+    # hold them to the reference position by position
+    if args.same_as:
+        try:
+            reference = read_order(args.same_as)
+        except OSError as error:
+            print(f"scan chain order: FAIL: {error}")
+            sys.exit(2)
+        differing = [(theirs, ours) for theirs, ours in zip(reference, rows) if theirs != ours]
+        if len(reference) != len(rows):
+            print(f"scan chain order: {len(rows)} positions, and the reference {args.same_as} has {len(reference)}")
+            errors += 1
+        if differing:
+            theirs, ours = differing[0]
+            print(f"scan chain order: {len(differing)} positions differ from {args.same_as}, first chain {ours[0]} "
+                  f"position {ours[2]}: {ours[4]} (inverted {ours[3]}) where the reference has "
+                  f"{theirs[4]} (inverted {theirs[3]})")
+            errors += 1
     if errors:
-        sys.exit(1)
+        sys.exit(3)
 
     with open(args.output, "w") as order:
         order.write("chain domain position inverted flop\n")
-        for (chain, domain, _, _, _), (flops, inversions) in zip(report, traced):
-            for position, (flop, inverted) in enumerate(zip(flops, inversions)):
-                order.write(f"{chain} {domain} {position} {inverted} {flop}\n")
+        for row in rows:
+            order.write(" ".join(row) + "\n")
     inverted = sum(sum(inversions) for _, inversions in traced)
+    same = f", in the order of {args.same_as}" if args.same_as else ""
     print(f"scan chain order: {len(chains)} chains of {scan_flops} flops traced in {args.netlist}, "
-          f"{inverted} of them holding the shifted bit inverted")
+          f"{inverted} of them holding the shifted bit inverted{same}")
 
 
 if __name__ == "__main__":
