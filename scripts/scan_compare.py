@@ -48,6 +48,20 @@ def read_response(path):
     return header, rows
 
 
+def read_allowed(path, chains):
+    """Read the flops whose bits may differ, one a line, and hold each to the chain order."""
+    try:
+        with open(path) as listing:
+            names = {line.split("#")[0].strip() for line in listing} - {""}
+    except OSError as error:
+        fail(f"{path}: {error}")
+    flops = {flop for positions in chains.values() for flop, _ in positions}
+    strangers = sorted(names - flops)
+    if strangers:
+        fail(f"{path} names {len(strangers)} flops that are on no chain, first {strangers[0]}")
+    return names
+
+
 def register(flop):
     """Name the register of a flop, without its bit and cell suffix."""
     return re.sub(r"(\[\d+\])?\$_\w+$", "", flop)
@@ -58,9 +72,11 @@ def main():
     parser.add_argument("golden", help="response of the fault-free netlist")
     parser.add_argument("candidate", help="response to judge")
     parser.add_argument("order", help="chain order: chain, domain, position, inversion and flop")
+    parser.add_argument("--may-differ", metavar="FILE", help="flops whose bits may differ, one a line")
     args = parser.parse_args()
 
     chains, domains = read_order(args.order)
+    allowed = read_allowed(args.may_differ, chains) if args.may_differ else set()
     golden_header, golden = read_response(args.golden)
     candidate_header, candidate = read_response(args.candidate)
     if golden_header != candidate_header:
@@ -80,6 +96,12 @@ def main():
     changed = 0
     patterns = set()
     shown = []
+    excused = collections.Counter()
+    excused_units = collections.Counter()
+    excused_patterns = set()
+    excused_flops = set()
+    excused_unknown = 0
+    excused_shown = []
     for (pattern, chain), (load, unload) in sorted(golden.items()):
         candidate_load, candidate_unload = candidate[pattern, chain]
         length = len(chains[chain])
@@ -94,6 +116,16 @@ def main():
             changed += expected != load[position]
             seen = candidate_unload[position]
             if seen == expected:
+                continue
+            if flop in allowed:
+                excused[register(flop)] += 1
+                excused_units[register(flop).rpartition(".")[0] or "top"] += 1
+                excused_patterns.add(pattern)
+                excused_flops.add(flop)
+                excused_unknown += seen not in "01"
+                if len(excused_shown) < SHOWN:
+                    excused_shown.append(f"  pattern {pattern} chain {chain} position {position} {flop}: "
+                                         f"expected {expected}, read {seen}, loaded {load[position]}")
                 continue
             mismatches[chain] += 1
             registers[register(flop)] += 1
@@ -117,8 +149,21 @@ def main():
     total = sum(mismatches.values())
     print(f"scan compare: {sum(compared.values())} bits compared, {changed} of them changed by the capture, "
           f"{sum(unknown.values())} unknown in the golden response and not compared")
+
+    # report the bits that were allowed to differ
+    if args.may_differ:
+        count = sum(excused.values())
+        print(f"scan compare: {len(allowed)} flops may differ ({args.may_differ}), and {count} of their bits did, "
+              f"in {len(excused_patterns)} patterns on {len(excused_flops)} flops of {len(excused)} registers, "
+              f"{excused_unknown} of them unknown in the candidate")
+        if count:
+            print("scan compare: allowed, by unit: " + ", ".join(
+                f"{name} {number}" for name, number in excused_units.most_common()))
+            for name, number in excused.most_common(SHOWN):
+                print(f"  {number:6d}  {name}")
+            print("\n".join(excused_shown))
     if total == 0:
-        print("scan compare: the responses match")
+        print("scan compare: the responses match" + (" outside the flops that may differ" if args.may_differ else ""))
         return
     print(f"scan compare: {total} mismatches in {len(patterns)} of {len({p for p, _ in golden})} patterns "
           f"on {len(registers)} registers, and {held} of the {total} bits read back as loaded")
