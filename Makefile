@@ -230,10 +230,24 @@ check-view-sdc:
 	    --log $(VIEW_CHECK_DIR)/sdc/read_$$mode.log || status=1; \
 	done; exit $$status ) | tee $(VIEW_CHECK_DIR)/check_sdc.txt
 
-# Capture random loads on the final netlist and compare with its own fault-free response
-.PHONY: scan-capture scan-capture-faults
+# Capture random loads on the final netlist and compare with the response of the placed netlist
+.PHONY: scan-capture scan-capture-faults scan-capture-eco
 scan-capture:
-	scripts/scan_capture.sh --reference $(STAGE_DIR)/final.v $(STAGE_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+	scripts/scan_capture.sh --reference $(STAGE_DIR)/detail_place.v $(STAGE_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+
+# Compare the first ECO's netlist with the placed netlist of release 1.0, where only the flops
+# that the gated BIST enable reaches may differ
+ECO_NETLIST ?= build/eco/final.v
+ECO_CHANGED_NET ?= u_bist.bist_en
+RELEASE_PLACED ?= $(STAGE_DIR)/detail_place.v
+RELEASE_CHAINS ?= $(STAGE_DIR)/scan_chains.txt
+ECO_CAPTURE_DIR = build/scan_capture_eco
+scan-capture-eco:
+	mkdir -p $(ECO_CAPTURE_DIR)
+	rm -f $(ECO_CAPTURE_DIR)/may_differ.txt
+	$(PYTHON) scripts/flops_reached.py $(ECO_NETLIST) --net $(ECO_CHANGED_NET) --output $(ECO_CAPTURE_DIR)/may_differ.txt
+	SCAN_CAPTURE_WORK=$(ECO_CAPTURE_DIR) scripts/scan_capture.sh --reference $(RELEASE_PLACED) \
+	  --may-differ $(ECO_CAPTURE_DIR)/may_differ.txt $(ECO_NETLIST) $(RELEASE_CHAINS)
 
 # Plant stuck-at faults in copies of the final netlist and require a differing response from each
 scan-capture-faults:

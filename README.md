@@ -116,8 +116,9 @@ pytest and numpy and calls it.
 | `make check-views` | the constraint views read alone, and the Liberty views against the block's own port timing |
 | `make clock-report` | insertion delay, skew, macro clocks and slew of both trees at both corners |
 | `make exception-report` | the endpoints under each timing exception in every mode, held to the class of its reason |
-| `make scan-capture` | the scan capture simulation of the final netlist against its own fault-free response |
-| `make scan-capture-faults` | the same with stuck-at faults planted in copies of the netlist, each of which must change the response |
+| `make scan-capture` | the scan capture simulation of the final netlist against the response of the placed netlist (`detail_place.v`), with the chain orders of the two held equal |
+| `make scan-capture-faults` | stuck-at faults planted in copies of the final netlist, compared with its own response, each of which must change the response |
+| `make scan-capture-eco` | the first ECO's netlist (`ECO_NETLIST`, default `build/eco/final.v`) against the placed netlist of release 1.0, where only the flops that the gated BIST enable reaches may differ |
 | `make signoff` | everything from the RTL, the project's own checks, then `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make check` | the landing checks |
 
