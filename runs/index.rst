@@ -72,6 +72,16 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 after routing
      - 0 (sign-off DRC)
      - 887,779 (sign-off)
+   * - :doc:`2026-12-26-scan-capture-reference`
+     - 5400644
+     - scan capture of the final netlist against the placed one, and of an
+       ECO stand-in with computed allowed differences
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - :doc:`2026-12-25-scan-capture`
      - 9b544ac
      - scan capture simulation of the final netlist
