@@ -68,3 +68,9 @@ equivalence: $(EQUIV_NETLIST)
 	    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "/^$$/d" tools/eqcheck/job.yaml.in > $$work/job.yaml; \
 	cd $$work; \
 	$(EQUIV_TOOL) --config job.yaml
+
+# Synthesize the ECO's patched copy of the RTL as its equivalence reference
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/baltrum_acq.v
+$(ECO_SYNTH_NETLIST): build/eco/sources.stamp $(SDC_FILES) tools/synth.tcl
+	$(SYNTH_TOOL) tools/synth.tcl LANES=$(LANES) RTL=build/eco/rtl OUT=$(ECO_SYNTH_DIR) THREADS=$(TOOL_THREADS)
