@@ -253,6 +253,63 @@ scan-capture-eco:
 scan-capture-faults:
 	scripts/scan_capture_faults.sh $(STAGE_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
 
+# ECO 1 on the routed layout of release 1.0
+# The patches in eco/ go onto copies of rtl/ and tb/, the patched RTL is synthesized as the ECO's reference, and its
+# difference from the release's synthesis is made on the release's final database.
+ECO_DIR = build/eco
+ECO_PREFIX = eco1
+ECO_ANCHOR = u_bist.u_cg.u_cell
+ECO_LIBERTY = $(SLOW_LIB_FILES)
+.PHONY: eco eco-sources
+eco-sources: $(ECO_DIR)/sources.stamp
+$(ECO_DIR)/sources.stamp: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(PYTHON) flow/stamp.py $@ --inputs eco/eco1_rtl.patch eco/eco1_tb.patch $(RTL_FILES) $(sort $(wildcard tb/*.sv)) \
+	  --outputs $(ECO_DIR)/rtl/acq_bist.sv $(ECO_DIR)/tb/baltrum_acq_tb.sv \
+	  -- bash -c 'set -e; rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb; cp -r rtl tb $(ECO_DIR)/; \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/eco/eco1_rtl.patch; \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/eco/eco1_tb.patch'
+
+$(ECO_DIR)/eco_diff.stamp: $(ECO_SYNTH_NETLIST) $(STAGE_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+	  $(STAGE_DIR)/final.v $(STAGE_DIR)/final.def $(ECO_LIBERTY) --values 'ECO_ANCHOR=$(ECO_ANCHOR)' 'ECO_PREFIX=$(ECO_PREFIX)' \
+	  --outputs $(ECO_DIR)/$(ECO_PREFIX)_commands.tcl $(ECO_DIR)/$(ECO_PREFIX)_diff.txt \
+	  -- $(PYTHON) scripts/eco_diff.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	    --layout $(STAGE_DIR)/final.v --def $(STAGE_DIR)/final.def --liberty $(ECO_LIBERTY) \
+	    --anchor '$(ECO_ANCHOR)' --prefix $(ECO_PREFIX) \
+	    --commands $(ECO_DIR)/$(ECO_PREFIX)_commands.tcl --report $(ECO_DIR)/$(ECO_PREFIX)_diff.txt
+
+$(ECO_DIR)/eco.stamp: $(ECO_DIR)/eco_diff.stamp FORCE
+	@STAGE_DIR=$(ECO_DIR) STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb ECO_COMMANDS=$(ECO_DIR)/$(ECO_PREFIX)_commands.tcl \
+	  ECO_ANCHOR='$(ECO_ANCHOR)' ECO_PREFIX=$(ECO_PREFIX) $(PYTHON) flow/stamp.py $@ \
+	  --inputs flow/eco1.tcl $(CORNER_INPUTS) $(STAGE_DIR)/final.odb $(ECO_DIR)/$(ECO_PREFIX)_commands.tcl \
+	  --values $(foreach v,$(TIMING_SETTINGS) $(ROUTE_SETTINGS),'$(v)=$($(v))') \
+	  --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def \
+	  -- $(call pnr_stage,flow/eco1.tcl,$(ECO_DIR)/eco.log)
+
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/eco.stamp FORCE
+	@STAGE_DIR=$(ECO_DIR) STAGE_INPUT_ODB=$(ECO_DIR)/eco.odb $(PYTHON) flow/stamp.py $@ \
+	  --inputs flow/finish.tcl $(CORNER_INPUTS) $(ECO_DIR)/eco.odb \
+	  --values $(foreach v,$(TIMING_SETTINGS) FILL_CELLS SPEF_SCALE_SLOW SPEF_SCALE_FAST,'$(v)=$($(v))') \
+	  --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v \
+	  -- $(call pnr_stage,flow/finish.tcl,$(ECO_DIR)/final.log)
+
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/gds.py $(ECO_DIR)/final.def $(GDS_FILES) \
+	  --outputs $(ECO_DIR)/final.gds \
+	  -- $(PYTHON_EXE) flow/gds.py --def $(ECO_DIR)/final.def --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  --lef $(TECH_LEF) $(LEF_FILES) --gds $(GDS_FILES) --top $(DESIGN) --output $(ECO_DIR)/final.gds
+
+# Draw the changed area
+$(ECO_DIR)/picture.stamp: $(ECO_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/eco_picture.tcl $(ECO_DIR)/final.def \
+	  --values 'ECO_PREFIX=$(ECO_PREFIX)' --outputs $(ECO_DIR)/eco_area.png \
+	  -- env QT_QPA_PLATFORM=offscreen STAGE_INPUT_DEF=$(ECO_DIR)/final.def ECO_PREFIX=$(ECO_PREFIX) \
+	  ECO_PICTURE=$(ECO_DIR)/eco_area.png \
+	  openroad -threads $(NUM_CORES) -no_splash -exit -log $(ECO_DIR)/picture.log flow/eco_picture.tcl
+
+eco: $(ECO_DIR)/gds.stamp $(ECO_DIR)/picture.stamp
+
 # Rebuild everything from the RTL and sign it off
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 signoff:

@@ -1,0 +1,40 @@
+# Picture of the area that the ECO changed
+
+foreach lef [concat $::env(TECH_LEF) $::env(LEF_FILES)] {
+  read_lef $lef
+}
+read_def $::env(STAGE_INPUT_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Frame the new cells with 30 um around them
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[string match "$::env(ECO_PREFIX)_cell*" [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $boxes] == 0} {
+  error "eco picture: no cell named $::env(ECO_PREFIX)_cell*"
+}
+set margin [expr {30 * $dbu}]
+set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] - $margin}]
+set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] - $margin}]
+set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] + $margin}]
+set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] + $margin}]
+
+# Highlight the new cells and the nets on their pins
+foreach inst [$block getInsts] {
+  if {[string match "$::env(ECO_PREFIX)_cell*" [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        gui::highlight_net [$net getName] 1
+      }
+    }
+  }
+}
+save_image -area [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] \
+  [expr {double($y1) / $dbu}]] -width 1600 $::env(ECO_PICTURE)
