@@ -3,6 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${XCHECK_RTL:-$root/rtl}
 work=${XCHECK_WORK:-$root/build/xcheck}
 seed=${XCHECK_SEED:-1}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -13,8 +14,8 @@ mkdir -p "$work"
 list=$work/files.f
 {
   echo "+define+FUNCTIONAL"
-  echo "+incdir+$root/rtl"
-  ls "$root"/rtl/*.sv
+  echo "+incdir+$rtl"
+  ls "$rtl"/*.sv
   echo "$root/tb/xcheck_tb.sv"
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
