@@ -9,6 +9,8 @@ include tools/pnr.mk
 
 STAGE_DIR = build/pnr
 export STAGE_DIR
+# The layout that the reports and views read: the release's, or an ECO's folder
+LAYOUT_DIR ?= $(STAGE_DIR)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 
@@ -120,16 +122,16 @@ check:
 route: $(STAGE_DIR)/gds.stamp $(STAGE_DIR)/route_picture.stamp
 
 # Measure the clock trees of the final layout in every mode and corner
-clock-report: $(STAGE_DIR)/final.stamp
-	rm -f $(STAGE_DIR)/clock_report.txt*
+clock-report: $(LAYOUT_DIR)/final.stamp
+	rm -f $(LAYOUT_DIR)/clock_report.txt*
 	set -o pipefail; for mode in $(TIMING_MODES); do \
 	  for corner in slow fast; do \
-	    STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SPEF_DIR=$(STAGE_DIR) CLOCK_REPORT=$(STAGE_DIR)/clock_report.txt \
+	    STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb SPEF_DIR=$(LAYOUT_DIR) CLOCK_REPORT=$(LAYOUT_DIR)/clock_report.txt \
 	      CLOCK_MODE=$$mode LIB_CORNERS=$$corner \
-	      $(call pnr_stage,scripts/clock_report.tcl,$(STAGE_DIR)/clock_report_$${mode}_$$corner.log) > /dev/null || exit 1; \
-	    cat $(STAGE_DIR)/clock_report.txt.$${mode}_$$corner; \
+	      $(call pnr_stage,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$${mode}_$$corner.log) > /dev/null || exit 1; \
+	    cat $(LAYOUT_DIR)/clock_report.txt.$${mode}_$$corner; \
 	  done; \
-	done | tee $(STAGE_DIR)/clock_report.txt
+	done | tee $(LAYOUT_DIR)/clock_report.txt
 
 # Count the endpoints under each timing exception in every mode, and fail on any outside its class
 EXCEPTION_ODB ?= $(STAGE_DIR)/final.odb
@@ -150,8 +152,8 @@ exception-report:
 	if [ $$failed = 1 ]; then echo "exception report: FAIL"; exit 1; fi
 
 # Check that TopMetal2 is left to the modem top
-check-tm2: $(STAGE_DIR)/gds.stamp
-	$(PYTHON_EXE) scripts/check_tm2.py $(STAGE_DIR)/final.gds --top $(DESIGN)
+check-tm2: $(LAYOUT_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/check_tm2.py $(LAYOUT_DIR)/final.gds --top $(DESIGN)
 
 # Hand-off views for the modem top, in one folder
 # Each Liberty view is written in a session of its own, since a session with both corners gives the fast view the
@@ -162,35 +164,35 @@ VIEW_SDC = constraints/func.sdc
 export VIEW_SDC
 VIEW_LOGS = $(VIEW_DIR)/logs
 SLICE_SETTINGS = MACRO_HALO SLICE_TOLERANCE SLICE_SUM_OFFSET SLICE_SUM_PATTERN SLICE_LANE_PATTERN SLICE_LANE_ROWS
-views: $(STAGE_DIR)/gds.stamp
+views: $(LAYOUT_DIR)/gds.stamp
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_LOGS) $(VIEW_DIR)/slices
 	for corner in slow fast; do \
 	  start=$$SECONDS; \
-	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb LIB_CORNERS=$$corner \
+	  STAGE_DIR=$(LAYOUT_DIR) STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb LIB_CORNERS=$$corner \
 	    $(call pnr_stage,flow/views.tcl,$(VIEW_LOGS)/views_$$corner.log) > /dev/null || exit 1; \
 	  echo "views: $$corner Liberty in $$((SECONDS - start)) s"; \
 	done
 	for mode in $(MODES); do \
-	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb VIEW_MODE=$$mode VIEW_LOGS=$(VIEW_LOGS) \
+	  STAGE_DIR=$(LAYOUT_DIR) STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb VIEW_MODE=$$mode VIEW_LOGS=$(VIEW_LOGS) \
 	    $(call pnr_stage,flow/view_sdc.tcl,$(VIEW_LOGS)/sdc_$$mode.log) > /dev/null || exit 1; \
 	  tail -1 $(VIEW_LOGS)/sdc_$$mode.log; \
 	done
-	STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SCAN_CHAIN_LIST=$(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
+	STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb SCAN_CHAIN_LIST=$(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
 	  $(call pnr_stage,scripts/scan_chains.tcl,$(VIEW_LOGS)/scan_chains.log) > /dev/null
 	tail -1 $(VIEW_LOGS)/scan_chains.log
-	STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb SLICE_REPORT=$(VIEW_DIR)/slices/$(DESIGN)_slices.txt \
+	STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb SLICE_REPORT=$(VIEW_DIR)/slices/$(DESIGN)_slices.txt \
 	  $(call pnr_stage,flow/slice_report.tcl,$(VIEW_LOGS)/slice_report.log) > /dev/null
 	tail -1 $(VIEW_DIR)/slices/$(DESIGN)_slices.txt
 	cp flow/slice_report.tcl flow/slice_slots.tcl flow/open.tcl $(VIEW_DIR)/slices/
 	printf "export %s='%s'\n" $(foreach v,$(SLICE_SETTINGS),'$(v)' '$($(v))') > $(VIEW_DIR)/slices/settings.sh
 	$(PYTHON) scripts/register_map.py doc/interface.rst --parameters $(SYNTH_DIR)/parameters.txt \
 	  --output $(VIEW_DIR)/$(DESIGN)_registers.csv
-	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
-	cp $(STAGE_DIR)/final_pg.v $(VIEW_DIR)/$(DESIGN)_pg.v
-	cp $(STAGE_DIR)/final.slow.spef $(VIEW_DIR)/$(DESIGN)_slow.spef
-	cp $(STAGE_DIR)/final.fast.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
+	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(LAYOUT_DIR)/final_pg.v $(VIEW_DIR)/$(DESIGN)_pg.v
+	cp $(LAYOUT_DIR)/final.slow.spef $(VIEW_DIR)/$(DESIGN)_slow.spef
+	cp $(LAYOUT_DIR)/final.fast.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
 	cd $(VIEW_DIR) && find . -type f ! -path './logs/*' ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	ls -lR $(VIEW_DIR)
 
@@ -208,9 +210,9 @@ check-views: check-view-sdc
 	  mkdir -p $(VIEW_CHECK_DIR)/$$corner; \
 	  rm -f $(VIEW_CHECK_DIR)/$$corner/*.tsv; \
 	  echo "check views: $$corner block and $(CHECK_VIEW_DIR)/$(DESIGN)_$$corner.lib"; \
-	  STAGE_INPUT_ODB=$(STAGE_DIR)/final.odb LIB_CORNERS=$$corner PORT_TIMING_DIR=$(VIEW_CHECK_DIR)/$$corner \
+	  STAGE_DIR=$(LAYOUT_DIR) STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb LIB_CORNERS=$$corner PORT_TIMING_DIR=$(VIEW_CHECK_DIR)/$$corner \
 	    $(call pnr_stage,scripts/port_timing.tcl,$(VIEW_CHECK_DIR)/$$corner/block.log) > /dev/null || exit 1; \
-	  LIB_CORNERS=$$corner PORT_TIMING_DIR=$(VIEW_CHECK_DIR)/$$corner PORT_TIMING_VIEW=$(CHECK_VIEW_DIR)/$(DESIGN)_$$corner.lib \
+	  STAGE_DIR=$(LAYOUT_DIR) LIB_CORNERS=$$corner PORT_TIMING_DIR=$(VIEW_CHECK_DIR)/$$corner PORT_TIMING_VIEW=$(CHECK_VIEW_DIR)/$(DESIGN)_$$corner.lib \
 	    $(call pnr_stage,scripts/port_timing.tcl,$(VIEW_CHECK_DIR)/$$corner/view.log) > /dev/null || exit 1; \
 	done
 	set -o pipefail; $(PYTHON) scripts/check_liberty.py --tolerance $(VIEW_TOLERANCE_PS) \
@@ -260,6 +262,9 @@ ECO_DIR = build/eco
 ECO_PREFIX = eco1
 ECO_ANCHOR = u_bist.u_cg.u_cell
 ECO_LIBERTY = $(SLOW_LIB_FILES)
+# The new cells read nets that agree with the patched RTL whenever the chains do not shift. A port's own net is taken
+# only where no inner net serves, so that the abstract's pin figures stay those of the release.
+ECO_HOLD = scan_en=0
 .PHONY: eco eco-sources
 eco-sources: $(ECO_DIR)/sources.stamp
 $(ECO_DIR)/sources.stamp: FORCE
@@ -272,11 +277,12 @@ $(ECO_DIR)/sources.stamp: FORCE
 
 $(ECO_DIR)/eco_diff.stamp: $(ECO_SYNTH_NETLIST) $(STAGE_DIR)/final.stamp FORCE
 	@$(PYTHON) flow/stamp.py $@ --inputs scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
-	  $(STAGE_DIR)/final.v $(STAGE_DIR)/final.def $(ECO_LIBERTY) --values 'ECO_ANCHOR=$(ECO_ANCHOR)' 'ECO_PREFIX=$(ECO_PREFIX)' \
+	  $(STAGE_DIR)/final.v $(STAGE_DIR)/final.def $(ECO_LIBERTY) \
+	  --values 'ECO_ANCHOR=$(ECO_ANCHOR)' 'ECO_PREFIX=$(ECO_PREFIX)' 'ECO_HOLD=$(ECO_HOLD)' \
 	  --outputs $(ECO_DIR)/$(ECO_PREFIX)_commands.tcl $(ECO_DIR)/$(ECO_PREFIX)_diff.txt \
 	  -- $(PYTHON) scripts/eco_diff.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
 	    --layout $(STAGE_DIR)/final.v --def $(STAGE_DIR)/final.def --liberty $(ECO_LIBERTY) \
-	    --anchor '$(ECO_ANCHOR)' --prefix $(ECO_PREFIX) \
+	    --hold $(ECO_HOLD) --anchor '$(ECO_ANCHOR)' --prefix $(ECO_PREFIX) \
 	    --commands $(ECO_DIR)/$(ECO_PREFIX)_commands.tcl --report $(ECO_DIR)/$(ECO_PREFIX)_diff.txt
 
 $(ECO_DIR)/eco.stamp: $(ECO_DIR)/eco_diff.stamp FORCE
@@ -306,23 +312,50 @@ $(ECO_DIR)/picture.stamp: $(ECO_DIR)/final.stamp FORCE
 	  --values 'ECO_PREFIX=$(ECO_PREFIX)' --outputs $(ECO_DIR)/eco_area.png \
 	  -- env QT_QPA_PLATFORM=offscreen STAGE_INPUT_DEF=$(ECO_DIR)/final.def ECO_PREFIX=$(ECO_PREFIX) \
 	  ECO_PICTURE=$(ECO_DIR)/eco_area.png \
-	  openroad -threads $(NUM_CORES) -no_splash -exit -log $(ECO_DIR)/picture.log flow/eco_picture.tcl
+	  openroad -gui -threads $(NUM_CORES) -no_splash -log $(ECO_DIR)/picture.log flow/eco_picture.tcl
 
 eco: $(ECO_DIR)/gds.stamp $(ECO_DIR)/picture.stamp
 
-# Rebuild everything from the RTL and sign it off
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+# Hand-off views of the ECO, whose abstract must equal the release's, since the top does not change
+ECO_VIEW_DIR = $(ECO_DIR)/views
+.PHONY: eco-views check-eco-views layout-checks
+eco-views: $(ECO_DIR)/gds.stamp
+	$(MAKE) views LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR)
+	cmp $(VIEW_DIR)/$(DESIGN).lef $(ECO_VIEW_DIR)/$(DESIGN).lef
+	@echo "eco views: $(ECO_VIEW_DIR)/$(DESIGN).lef equals $(VIEW_DIR)/$(DESIGN).lef"
+
+check-eco-views:
+	$(MAKE) check-views LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR)
+
+# Run the project's own checks on a finished layout
+# The ECO keeps the release's scan chains, so both layouts take the release's chain report.
+layout-checks: $(LAYOUT_DIR)/gds.stamp
+	$(MAKE) slice-report SLICE_ODB=$(LAYOUT_DIR)/final.odb
+	$(MAKE) clock-report
+	$(MAKE) exception-report EXCEPTION_ODB=$(LAYOUT_DIR)/final.odb EXCEPTION_DIR=$(LAYOUT_DIR)/exceptions
+	$(MAKE) check-tm2
+	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+
+# Rebuild release 1.0 and ECO 1 from the RTL and sign both off
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command. Both configurations are run, and the target
+# fails if either fails.
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) views
 	$(MAKE) check-views
-	$(MAKE) slice-report SLICE_ODB=$(STAGE_DIR)/final.odb
-	$(MAKE) clock-report
-	$(MAKE) check-tm2
-	scripts/scan_shift.sh
+	$(MAKE) eco-views
+	$(MAKE) check-eco-views
+	$(MAKE) layout-checks
 	$(MAKE) scan-capture
-	$(MAKE) scan-capture-faults
 	scripts/xcheck.sh
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	$(MAKE) layout-checks LAYOUT_DIR=$(ECO_DIR)
+	$(MAKE) scan-capture-eco
+	XCHECK_RTL=$(CURDIR)/$(ECO_DIR)/rtl XCHECK_WORK=$(CURDIR)/$(ECO_DIR)/xcheck scripts/xcheck.sh
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

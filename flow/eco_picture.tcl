@@ -7,7 +7,7 @@ read_def $::env(STAGE_INPUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Frame the new cells with 30 um around them
+# Frame the new cells with 60 um around them
 set boxes {}
 foreach inst [$block getInsts] {
   if {[string match "$::env(ECO_PREFIX)_cell*" [$inst getName]]} {
@@ -18,13 +18,19 @@ foreach inst [$block getInsts] {
 if {[llength $boxes] == 0} {
   error "eco picture: no cell named $::env(ECO_PREFIX)_cell*"
 }
-set margin [expr {30 * $dbu}]
+set margin [expr {60 * $dbu}]
 set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] - $margin}]
 set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] - $margin}]
 set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] + $margin}]
 set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] + $margin}]
 
+# Show the new cell and its nets over the cells alone
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+
 # Highlight the new cells and the nets on their pins
+# Highlights need the GUI, which runs offscreen and closes after the picture.
 foreach inst [$block getInsts] {
   if {[string match "$::env(ECO_PREFIX)_cell*" [$inst getName]]} {
     gui::highlight_inst [$inst getName] 0
@@ -38,3 +44,4 @@ foreach inst [$block getInsts] {
 }
 save_image -area [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] \
   [expr {double($y1) / $dbu}]] -width 1600 $::env(ECO_PICTURE)
+exit

@@ -38,6 +38,8 @@ signoff_step() {
 step model-tests python3 -m pytest -q model/test_model.py
 step vectors-rebuilt bash -c 'python3 model/tables.py && python3 model/gen_cases.py >/dev/null && git diff --exit-code --stat rtl/acq_sine_table.sv tests/cases'
 step function signoff_step build/ci/function.log run signoff/baltrum_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step eco1-sources make eco-sources
+step eco1-function signoff_step build/ci/eco1_function.log run signoff/baltrum_acq_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1-function
 step xcheck scripts/xcheck.sh
 step flow-to-detailed-placement make ci-flow
 step equivalence make equivalence-placed

@@ -523,8 +523,9 @@ def main():
             choices = by_signature.get(signature(value), [])
             if not choices:
                 fail(f"no layout net carries {net}")
-            nearest = min(choices, key=distance)
-            note(f"layout: {instance}/{pin} reads {nearest}, the nearest of {len(choices)} nets that carry {net}")
+            nearest = min(choices, key=lambda choice: (choice in layout.ports, distance(choice)))
+            note(f"layout: {instance}/{pin} reads {nearest}, the nearest of {len(choices)} nets that carry {net}"
+                 f"{', ports aside' if nearest not in layout.ports else ''}")
             commands.append(f"connect_pin {tcl_name(nearest)} {tcl_name(instance + '/' + pin)}")
         for name, pin, net in scan_loads:
             label = f"{name}/{pin}" if name else pin
@@ -540,7 +541,7 @@ def main():
                 value = final_values.get(net)
                 if value is None:
                     value = old.source(net)
-                pins[pin] = min(by_signature[signature(value)], key=distance)
+                pins[pin] = min(by_signature[signature(value)], key=lambda choice: (choice in layout.ports, distance(choice)))
         layout.instances[instance] = (change["cell"], pins)
         for name, pin, net in scan_loads:
             if name:
