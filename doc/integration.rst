@@ -356,9 +356,14 @@ after each core reset.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views/``.
-``make check-views`` reads each constraint view in a session of its own and
-compares each Liberty view with the block's own timing at a few ports, at
+``make views`` writes the views of the routed release 1.0 block into
+``build/views/``, and ``make eco-views`` those of release 1.1, the block
+after ECO 1, into ``build/eco/views/``. Take release 1.1's. Its abstract is
+the same file as release 1.0's, byte for byte, so your floorplan and routing
+of the top need not change, while its netlist, GDS, parasitics and timing
+models carry the ECO's new gate. ``make check-views`` and
+``make check-eco-views`` read each constraint view in a session of its own
+and compare each Liberty view with the block's own timing at a few ports, at
 both corners.
 
 .. list-table::

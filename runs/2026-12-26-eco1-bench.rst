@@ -3,7 +3,7 @@ ECO 1 bench run
 
 Release 1.0 keeps the memories on their BIST ports when ``bist_mode`` falls
 after a BIST with no core reset, so a search that follows reads wrong data.
-The bench patch ``eco/eco1_tb.patch`` (commit 332b76c) adds the run
+The bench patch ``eco/eco1_tb.patch`` (commit 014a5e1) adds the run
 ``bist_release`` to ``tb/baltrum_acq_tb.sv`` to show it. The run resets the
 core with ``bist_mode`` high and waits for ``bist_done``, which must rise
 exactly 10,247 core cycles after the release with ``bist_fail`` low. It then
@@ -138,16 +138,25 @@ sweep then pass, and the run fails on the hold alone:
    [89486.2 ns]   bist_done 0 bist_fail 0 at core cycle 10290
    BENCH FAIL bist_release: bist_done and bist_fail held since bist_mode fell: bist_done 1 and bist_fail 0 in 0 of 114153 core cycles
 
+On the ECO
+----------
+
+The ECO's configuration (``signoff/baltrum_acq_eco1.toml``) lists
+``bist_release`` as the twelfth run, the most that the sign-off command
+takes, on the patched copies in ``build/eco/``. Its first full sign-off run
+passed the bench (16 of 16 items) and ``gatesim`` with 24 of 24 items: every
+run, ``bist_release`` among them, on the synthesized patched RTL and on the
+ECO's final netlist, from three random starts and from all ones. The
+configuration also plants the release's ungated enable
+(``tests/cases/faults/eco1_enable_ungated.patch``) and requires
+``bist_release`` to fail on it.
+
 Not checked
 -----------
 
-- No release 1.1 netlist exists yet, so the run was not simulated on a
-  patched netlist.
-- ``design.json`` does not list ``+test=bist_release``, so sign-off does
-  not run it yet. With it the bench has twelve runs, the most that the
-  sign-off command takes.
 - The search starts about five core cycles after ``bist_mode`` falls. The
   handover in the very cycle of the fall is not probed.
 - ``bist_fail`` is held only at 0. A failing BIST followed by a release was
   not simulated.
-- Coverage and mutants were not run with the new run.
+- The hold check's planted fault was run once in a scratch copy and is not
+  kept as a fault of the configuration.

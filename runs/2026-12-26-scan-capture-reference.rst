@@ -173,6 +173,23 @@ All runs used 4 simulator threads.
    * - ``make scan-capture-faults``
      - 82.8 s
 
+On the ECO's netlist
+--------------------
+
+Once ECO 1 was made, ``make scan-capture-eco`` ran on its final netlist
+(``build/eco/final.v``, at commit db01665) against release 1.0's placed
+netlist. The trace starts at the net that the new gate drives and gives the
+same 465 flops as on the stand-in, since the gate sits where the stand-in
+put it. 35 bits of 16 of them differed, because ``bist_mode`` is low in the
+capture and the gate holds the memories' BIST enable low where the release
+passed the register's loaded value:
+
+.. code-block:: text
+
+   scan compare: 465 flops may differ (build/scan_capture_eco/may_differ.txt), and 35 of their bits did, in 3 patterns on 16 flops of 16 registers, 0 of them unknown in the candidate
+   scan compare: the responses match outside the flops that may differ
+   scan capture: pass, build/eco/final.v unloads the response of build/pnr/detail_place.v outside the flops of build/scan_capture_eco/may_differ.txt
+
 What is not covered
 -------------------
 
@@ -181,8 +198,7 @@ gate reaches all eight memories, so a broken capture path into any of
 those 465 flops would pass ``make scan-capture-eco``. The release check
 (``make scan-capture``) still covers them for ``final.v``, but the ECO's
 own placed netlist does not exist, because the ECO is made on the routed
-database. The ECO comparison was run only on the stand-in and not on the
-ECO's netlist. The trace tells flops and macros by their cell names
+database. The trace tells flops and macros by their cell names
 (``sg13g2_sdf``, ``RM_IHPSG13_``), so a flop of another type would be
 passed as a gate and widen the list. ``bist_mode`` is low in every run, so
 the gate's other input is never exercised. A stuck input is found only

@@ -136,3 +136,21 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 at global route, 0 after routing
      - 0 (sign-off DRC)
      - 903,404 (sign-off)
+   * - :doc:`2026-12-26-eco1-bench`
+     - 014a5e1
+     - bench run ``bist_release``: fails on release 1.0's RTL and netlist, passes on the patched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`2026-12-26-eco1`
+     - db01665
+     - ECO 1 on the routed release 1.0 database, GDS, full sign-off of the ECO's configuration: all pass but ``record`` (no row yet)
+     - +0.725 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - not run (incremental)
+     - 0 (sign-off DRC)
+     - 903,413 (sign-off)

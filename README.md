@@ -10,6 +10,11 @@ frame-phase hypotheses at six timing combinations in five parallel lanes. An
 AHB-Lite register block reports the best two timing bins and the best four
 hypotheses, with an interrupt.
 
+Two releases stand. Release 1.0 is the block as frozen at RTL freeze.
+Release 1.1 is release 1.0 with ECO 1, a functional ECO made on its routed
+database: one AND gate lets the memories leave their BIST ports when
+`bist_mode` falls after a BIST, with no core reset. Take release 1.1.
+
 <img src="runs/2026-12-25-final-layout.png" width="480" alt="routed layout">
 
 The picture is the final routed block, from the clean-checkout sign-off
@@ -60,23 +65,50 @@ routing, antenna repair, ECO repair, extraction, GDS and the hand-off views;
 the project's own checks (scan shift and scan capture through all nine
 chains, planted capture faults, four-state check of the control outputs,
 slice report, clock report, TopMetal2 check, exception report, view check,
-constraint and floorplan checks); and every sign-off check. `signoff/` has no
-pending list.
+constraint and floorplan checks); and every sign-off check. ECO 1 and
+release 1.1 are closed: the patched RTL and bench, the ECO on the routed
+database, its views with the release's abstract, the project's own checks on
+its layout, and its sign-off configuration. `signoff/` has no pending list.
 
 Open, and not covered by a sign-off check:
 
 - No ATPG pattern set and no fault coverage figure exist. The capture
   simulation runs eight random loads, and planted faults show only that the
   bin adder's observation registers and a lane's clock-gate enable are seen.
-- After a BIST the core must be reset before a search or sweep: lowering
-  `bist_mode` alone leaves the BIST controller's memory enable high, and a
-  search then reads wrong data. This was seen in a scratch testbench run;
-  the interface specification and the integration notes state the rule, and
-  the RTL is unchanged.
+- Release 1.0 parts only: after a BIST the core must be reset before a
+  search or sweep, since lowering `bist_mode` alone leaves the memories on
+  their BIST ports and a search then reads wrong data. The `bist_release`
+  bench run fails so on the release 1.0 RTL and final netlist. The interface
+  specification and the integration notes keep the rule for those parts.
+  For release 1.1 parts this is closed by ECO 1.
+- In release 1.1 the new gate's second input is the BIST clock gate's test
+  enable (`scan_en | bist_mode`), which equals `bist_mode` whenever the
+  chains do not shift. While they shift, the memories' BIST enable follows
+  the register, as in release 1.0. The ECO record gives the reason.
 - Five mutants survive, none with an effect at a port; the bench may not
   look inside the design (see the sign-off record).
 - The Liberty view gives hclk's least period 8.5 ps longer than the block's
   own timing, on the safe side; the view check allows 10 ps.
+
+## Release 1.1 (ECO 1)
+
+Release 1.1 is release 1.0 with ECO 1 ([ECO record](runs/2026-12-26-eco1.rst)).
+After a BIST, lowering `bist_mode` now hands the memories back to their
+functional ports at once, and a search or sweep can follow with no core
+reset (interface specification, section BIST). The RTL and testbench of
+release 1.0 stay frozen. The fix is `eco/eco1_rtl.patch` and its test is
+`eco/eco1_tb.patch`, which `make eco` applies to copies in `build/eco/`.
+The patched RTL is synthesized as the ECO's reference, and
+`scripts/eco_diff.py` finds its difference from the release's synthesis by
+value and writes it as layout commands. `flow/eco1.tcl` makes that change
+on the release's routed database as `make` rebuilds it: one AND2 in place of
+filler cells beside the BIST controller's clock gate, and four nets routed
+again. No cell of the release moved or went. The block has no spare cells,
+so the ECO changes the base layers. `signoff/baltrum_acq_eco1.toml` signs it
+off with the specification's limits under the ECO's name, a `[frozen]` table
+against the release's final DEF and goals on the changed figures.
+
+@ECO_TABLE@
 
 ## Release 1.0
 
@@ -101,7 +133,9 @@ utilization, with every flop at its scan-flop area, this gives the core of
 
 The test command is `make check`. It runs the model's tests, rebuilds the
 test vectors and compares them, runs the sign-off command's function checks
-(lock, design, bench, coverage and mutants), the four-state check, the flow
+(lock, design, bench, coverage and mutants), the function checks of ECO 1's
+configuration (lock, design and bench on the patched copies), the
+four-state check, the flow
 through detailed placement with its constraint checks in every mode, the
 equivalence check of the placed netlist, the scan shift simulation, an early
 sign-off run on the placed design and the floorplan check. `.ci/run` installs
@@ -119,13 +153,16 @@ pytest and numpy and calls it.
 | `make scan-capture` | the scan capture simulation of the final netlist against the response of the placed netlist (`detail_place.v`), with the chain orders of the two held equal |
 | `make scan-capture-faults` | stuck-at faults planted in copies of the final netlist, compared with its own response, each of which must change the response |
 | `make scan-capture-eco` | the first ECO's netlist (`ECO_NETLIST`, default `build/eco/final.v`) against the placed netlist of release 1.0, where only the flops that the gated BIST enable reaches may differ |
-| `make signoff` | everything from the RTL, the project's own checks, then `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make eco` | ECO 1 in `build/eco/`: the patched copies of `rtl/` and `tb/`, their synthesis, the layout commands, the ECO on the release's routed database, finish, GDS and a picture of the changed area |
+| `make eco-views`, `make check-eco-views` | release 1.1's hand-off views in `build/eco/views/`, with the abstract compared to release 1.0's, and their check |
+| `make layout-checks` | the project's own checks of a finished layout (`LAYOUT_DIR`, default `build/pnr`; `build/eco` for the ECO): slice, clock and exception reports, TopMetal2, scan shift and planted capture faults |
+| `make signoff` | release 1.0 and then ECO 1 from the RTL, the views and the project's own checks of both layouts, then `signoff run` on both configurations (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make check` | the landing checks |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
 when the content of its inputs changes. From the floorplan to the GDS the
-flow takes about 3 minutes at 4 threads, and `make signoff` about 45
-minutes, most of it in the DRC decks.
+flow takes about 3 minutes at 4 threads and the ECO under a minute, and
+`make signoff` about 100 minutes, most of it in the two runs' DRC decks.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
