@@ -186,3 +186,29 @@ Second review
      - An hclk reset cancels any search, capture or sweep and its pending
        done event.
      - bench run ``reset_host``
+
+Found after release 1.0
+-----------------------
+
+This case was found in a testbench run after release 1.0, not by a review,
+and is kept here with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - After a BIST, lowering ``bist_mode`` with no core reset left the
+       memories on their BIST ports, because the BIST controller's clock
+       gate is shut once ``bist_done`` is high and its enable register never
+       sees ``bist_mode`` fall. A search then read wrong data.
+     - serious
+     - ECO 1 (release 1.1) gates the memories' BIST enable with
+       ``bist_mode``. Release 1.0 parts need a core reset after a BIST.
+     - bench run ``bist_release`` of ECO 1's configuration; run
+       2026-12-26-eco1-bench and run 2026-12-26-eco1

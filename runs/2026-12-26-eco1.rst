@@ -142,14 +142,22 @@ Timing before and after
 The rebuilt release
 -------------------
 
-The ECO starts from the release's database as ``make`` rebuilds it. A fresh
-``make synth route`` at commit 383ab41 wrote ``build/pnr/final.def`` with
-SHA-256 ``c5f438eb35058409c6b1f2a905d10411c37d56bead23bd0e69bca842f8b2e491``,
-the same as the final DEF of the recorded sign-off run of commit 441e8e1,
-which printed
-``wrote build/pnr/final.def sha256=c5f438eb35058409c6b1f2a905d10411c37d56bead23bd0e69bca842f8b2e491``.
-The flow scripts, constraints, RTL and testbench of release 1.0 are
-unchanged.
+The ECO starts from the release's database as ``make`` rebuilds it. The
+clean-checkout ``make signoff`` of commit 383ab41 (the recorded run below)
+rebuilt the release and printed
+
+.. code-block:: text
+
+   wrote build/pnr/final.def sha256=c5f438eb35058409c6b1f2a905d10411c37d56bead23bd0e69bca842f8b2e491
+   wrote build/eco/final.def sha256=ec991f0c1d4d1eb10550485e81f6751f1c955cc30be0f65f65422a6d9c90b9cc
+
+The first line is the same as in the recorded sign-off run of commit
+441e8e1, so the rebuilt final DEF equals release 1.0's. A rebuild from a
+clone of commit a678b7a gave the same release DEF, and the ECO's DEF of the
+working tree at commit db01665 equals the clean checkout's. Between release
+1.0 and this ECO the flow scripts, constraints, settings, RTL, testbench and
+sign-off configuration of the release are unchanged (``git diff 068e700`` on
+them shows only the new files ``flow/eco1.tcl`` and ``flow/eco_picture.tcl``).
 
 The difference script seen to fail
 ----------------------------------
