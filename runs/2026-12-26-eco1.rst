@@ -137,7 +137,75 @@ stage times every path through the new cell and would stop on a miss.
 Timing before and after
 -----------------------
 
-@TIMING@
+Sign-off slack (ns) of the recorded run of commit 383ab41: release 1.0's
+configuration before, the ECO's after, every mode at every corner with
+extracted parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - func, slow
+     - +0.725
+     - +0.725
+     - +0.330
+     - +0.329
+   * - func, typ
+     - +2.662
+     - +2.662
+     - +0.199
+     - +0.199
+   * - func, fast
+     - +3.320
+     - +3.320
+     - +0.113
+     - +0.113
+   * - shift, slow
+     - +4.625
+     - +4.598
+     - +0.330
+     - +0.329
+   * - shift, typ
+     - +6.674
+     - +6.657
+     - +0.199
+     - +0.199
+   * - shift, fast
+     - +7.808
+     - +7.808
+     - +0.113
+     - +0.113
+   * - bist, slow
+     - +0.725
+     - +0.725
+     - +0.330
+     - +0.329
+   * - bist, typ
+     - +2.662
+     - +2.662
+     - +0.199
+     - +0.199
+   * - bist, fast
+     - +3.320
+     - +3.320
+     - +0.113
+     - +0.113
+
+The worst slacks are unchanged: setup +0.725 ns in func and bist at slow,
+hold +0.113 ns at fast. Shift setup at slow fell by 27 ps, on paths whose
+worst is 4.6 ns long of slack. The flow's own timing after the ECO stage
+(nominal extraction, ``build/eco/eco.before.txt`` and ``eco.after.txt``)
+agreed within 28 ps in every scene. The paths through the new gate have
++1.672 ns of setup and +0.550 ns of hold slack at worst, in bist and shift;
+in func it is constant, since its second input is low. Timed endpoints rose
+from 58,555 to 58,584, and the cause of the 29 more was not traced; the 26
+exceptions cover the same 15,624 endpoints as before. Power (43.7 mW), IR
+drop (0.058%), clock latency and skew are equal to the release's within
+0.1%.
 
 The rebuilt release
 -------------------

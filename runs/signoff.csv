@@ -13,3 +13,17 @@ baltrum_acq,setup_slack_ns,0.725152
 baltrum_acq,synth_cells,55026
 baltrum_acq,timed_endpoints,58555
 baltrum_acq,wire_length_um,3.36647e+06
+baltrum_acq_eco1,bench_nsss_latency_cycles,333477
+baltrum_acq_eco1,cell_area_um2,903413
+baltrum_acq_eco1,core_area_um2,3.44502e+06
+baltrum_acq_eco1,die_area_um2,3.61241e+06
+baltrum_acq_eco1,excepted_endpoints,15624
+baltrum_acq_eco1,exceptions,26
+baltrum_acq_eco1,hold_slack_ns,0.112684
+baltrum_acq_eco1,max_delays_ns,99.9445
+baltrum_acq_eco1,period_ns,8.695
+baltrum_acq_eco1,power_mw,43.6876
+baltrum_acq_eco1,setup_slack_ns,0.724928
+baltrum_acq_eco1,synth_cells,55084
+baltrum_acq_eco1,timed_endpoints,58584
+baltrum_acq_eco1,wire_length_um,3.36652e+06

@@ -108,7 +108,25 @@ so the ECO changes the base layers. `signoff/baltrum_acq_eco1.toml` signs it
 off with the specification's limits under the ECO's name, a `[frozen]` table
 against the release's final DEF and goals on the changed figures.
 
-@ECO_TABLE@
+Figures of release 1.1 come from the `make signoff SIGNOFF_FLAGS=--record`
+run of a clean checkout of commit 383ab41, with the lock folder beside it
+([ECO record](runs/2026-12-26-eco1.rst),
+[release 1.1 record](runs/2026-12-26-release-1.1.rst)). The same run signed
+off release 1.0 again with the figures of its table below.
+
+| target | specification or goal | measured | run |
+|---|---|---|---|
+| function | the patched specification; the eleven release runs unchanged | twelve bench runs pass on the patched RTL, and on its synthesized and the ECO's final netlist from random and all-ones starts; `bist_release` fails on release 1.0's RTL and netlist | sign-off `bench`, `gatesim`, 383ab41; [bench record](runs/2026-12-26-eco1-bench.rst) |
+| equivalence | final netlist equal to the synthesized patched RTL, and to the patched RTL | both pass | sign-off `equiv`, `rtl`, 383ab41 |
+| frozen layout | pins, pin order, outline, placement and clock trees of release 1.0 | unchanged | sign-off `frozen`, 383ab41 |
+| cells added, removed, moved | at most 1, 0, 0 (one AND2) | 1, 0, 0; none resized | sign-off `frozen`, goals, 383ab41 |
+| nets rerouted | at most 4 (derived in the ECO record) | 4 | sign-off `frozen`, goal, 383ab41 |
+| clock | 115 MHz at slow with 5% OCV, hold also at fast | setup slack +0.725 ns, hold slack +0.113 ns; 63 of 63 slack items pass | sign-off, 383ab41 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 98.8% and 97.7%; 26 of 30 and 19 of 20 | sign-off `coverage`, `mutants`, 383ab41 |
+| DRC, LVS, IR | clean, no waiver; within 3% | both pass; VDD 0.058% | sign-off `drc`, `lvs`, `ir`, 383ab41 |
+| abstract | equal to release 1.0's | equal, byte for byte | `make eco-views`, 383ab41 |
+| hand-off views | Liberty agrees with the block at its ports | 28 of 28 within 10 ps | `make check-eco-views`, 383ab41 |
+| scan capture | responses differ from release 1.0's placed netlist only in flops that the change reaches | 465 flops may differ; 35 bits of 16 did, none outside | `make scan-capture-eco`, 383ab41 |
 
 ## Release 1.0
 
