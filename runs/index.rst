@@ -154,3 +154,21 @@ functional mode. Area is the standard-cell area from the run's own report.
      - not run (incremental)
      - 0 (sign-off DRC)
      - 903,413 (sign-off)
+   * - :doc:`2026-12-26-release-1.1` (pass)
+     - 383ab41
+     - clean-checkout ``make signoff --record``: SIGNOFF PASS for release 1.0 and for ECO 1
+     - +0.725 (sign-off, both)
+     - 0
+     - +0.113 (sign-off, both)
+     - 0 at global route, 0 after routing
+     - 0 (sign-off DRC)
+     - 903,413 (sign-off, ECO 1)
+   * - :doc:`2026-12-26-release-1.1` (pass)
+     - acd14bb
+     - clean-checkout ``signoff run signoff/baltrum_acq_eco1.toml --release``: SIGNOFF PASS, release true
+     - +0.725 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 0 at global route, 0 after routing
+     - 0 (sign-off DRC)
+     - 903,413 (sign-off)

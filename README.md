@@ -25,12 +25,14 @@ the north-east corner and the delay line on the south edge.
 
 ## Targets and results
 
-**The block is signed off.** `make signoff` from a clean checkout of commit
-441e8e1, with the lock folder beside it, rebuilt the block from the RTL and
-ended with `SIGNOFF PASS`, and its figures were written to
-`runs/signoff.csv` with `--record`. Figures below come from that run
-([sign-off record](runs/2026-12-25-final-signoff.rst)) unless another run
-is named. The release runs are described under Release 1.0.
+**Both releases are signed off.** For release 1.0, `make signoff` from a
+clean checkout of commit 441e8e1, with the lock folder beside it, rebuilt
+the block from the RTL and ended with `SIGNOFF PASS`, and its figures were
+written to `runs/signoff.csv` with `--record`. Figures below come from that
+run ([sign-off record](runs/2026-12-25-final-signoff.rst)) unless another
+run is named. The recorded `make signoff` of commit 383ab41, which signs off
+both releases, gave release 1.0 the same figures. Release 1.1's figures are
+under Release 1.1, and the release runs under each release.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -127,6 +129,16 @@ off release 1.0 again with the figures of its table below.
 | abstract | equal to release 1.0's | equal, byte for byte | `make eco-views`, 383ab41 |
 | hand-off views | Liberty agrees with the block at its ports | 28 of 28 within 10 ps | `make check-eco-views`, 383ab41 |
 | scan capture | responses differ from release 1.0's placed netlist only in flops that the change reaches | 465 flops may differ; 35 bits of 16 did, none outside | `make scan-capture-eco`, 383ab41 |
+
+Release 1.1 is commit acd14bb, which adds those recorded figures
+([release 1.1 record](runs/2026-12-26-release-1.1.rst)). On a fresh clone
+of it, with the lock folder beside it, `signoff run
+signoff/baltrum_acq_eco1.toml --release` ended with `SIGNOFF PASS`, with
+every release bar met, the recorded figures matched and nothing open. The
+release run skips the kit's extra DRC rules for a block of this size, and
+no run checks density; the extra rules passed in the recorded run. Later
+commits change documents and records only. Take release 1.1's views from
+`make eco-views`.
 
 ## Release 1.0
 
