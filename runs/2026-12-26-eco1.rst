@@ -211,7 +211,7 @@ The rebuilt release
 -------------------
 
 The ECO starts from the release's database as ``make`` rebuilds it. The
-clean-checkout ``make signoff`` of commit 383ab41 (the recorded run below)
+clean-checkout ``make signoff`` of commit 383ab41 (recorded in ``runs/2026-12-26-release-1.1.rst``)
 rebuilt the release and printed
 
 .. code-block:: text
