@@ -36,12 +36,13 @@ content of its inputs changes:
    register output and macro output (256 patterns) and compares every sink
    pin (register and macro inputs, outputs). 47 of 19,088 sink pins change
    function, all of them BIST pins of the eight macros and read or check
-   registers in the memory wrappers. The one new gate in the patched
-   netlist whose inputs the release already has is a NAND2 of the BIST
-   enable register and ``bist_mode``. Its inverse, put in place of the
-   register's output at every load of the old netlist, makes all 47 sink
-   pins agree, so the change is one AND2 between the register and its
-   loads. The script then finds the same nets in the release's final
+   registers in the memory wrappers. Three new gates in the fan-in of those
+   pins read only signals that the release already has. The script tries
+   each, widest reach first, in place of one of its inputs at that input's
+   loads, in both polarities. The first is a NAND2 of the BIST enable
+   register and ``bist_mode``, and its inverse in place of the register's
+   output makes all 47 sink pins agree, so the change is one AND2 between
+   the register and its loads, and the other two are not needed. The script then finds the same nets in the release's final
    netlist by their values, and writes the layout commands below. Applied
    to the final netlist in memory, they match the patched netlist at all
    19,079 compared sink pins.
