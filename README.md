@@ -87,6 +87,14 @@ Open, and not covered by a sign-off check:
   enable (`scan_en | bist_mode`), which equals `bist_mode` whenever the
   chains do not shift. While they shift, the memories' BIST enable follows
   the register, as in release 1.0. The ECO record gives the reason.
+- Weaknesses of ECO 1's own checks, each in its record: the capture
+  comparison excuses all 465 memory read flops that the new gate reaches,
+  so a broken capture path into one of them would pass it; `bist_release`
+  starts its search five cycles after `bist_mode` falls, so the handover in
+  the same cycle is not probed, and it never sees a failing BIST; the ECO
+  stage would stop on a timing miss through the new gate rather than
+  repair it, and no repair was needed; timed endpoints rose by 29 with the
+  ECO, for a cause not traced.
 - Five mutants survive, none with an effect at a port; the bench may not
   look inside the design (see the sign-off record).
 - The Liberty view gives hclk's least period 8.5 ps longer than the block's
