@@ -34,12 +34,14 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(SYNTH_DIR)/eqcheck
 EQUIV_SCAN ?= 0
 EQUIV_BUDGET ?= 3600
+# The reference RTL: release 1.0's, or a patched copy
+EQUIV_RTL_DIR ?= rtl
 
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST)
 	set -e; \
 	work=$$(realpath -m $(EQUIV_DIR)); \
-	echo "eqcheck: $(EQUIV_NETLIST) against the RTL in $$work"; \
+	echo "eqcheck: $(EQUIV_NETLIST) against the RTL in $(EQUIV_RTL_DIR), in $$work"; \
 	rm -rf $$work; \
 	mkdir -p $$work/in; \
 	cp $(SLOW_LIBS) $$work/in/; \
@@ -57,7 +59,7 @@ equivalence: $(EQUIV_NETLIST)
 	lanes=$$(sed -n 's/^LANES=//p' $(SYNTH_DIR)/parameters.txt); \
 	echo "eqcheck: reference at LANES=$$lanes"; \
 	$(SYNTH_TOOL) ref --top baltrum_acq -G LANES=$$lanes $(addprefix --lib ,$(SLOW_LIBS)) $$remove \
-	    --findings $$work/in/findings.txt -o $$work/in/reference.v $(RTL_FILES); \
+	    --findings $$work/in/findings.txt -o $$work/in/reference.v $(sort $(wildcard $(EQUIV_RTL_DIR)/*.sv)); \
 	golden_x=free; \
 	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $$work/in/findings.txt; then \
 	    golden_x=dont_care; \
