@@ -26,36 +26,49 @@ outline: $(PNR_NETLIST)
 $(STAGE_DIR):
 	mkdir -p $@
 
-# Stage rule: name, script, upstream stage (none: the netlist), extra inputs, settings
-define stage
-$(STAGE_DIR)/$(1).stamp: $(if $(3),$(STAGE_DIR)/$(3).stamp,$(PNR_NETLIST)) FORCE | $(STAGE_DIR)
-	@$(if $(3),STAGE_INPUT_ODB=$(STAGE_DIR)/$(3).odb,PNR_NETLIST=$(PNR_NETLIST)) $(PYTHON) flow/stamp.py $$@ \
-	  --inputs flow/$(2) flow/open.tcl $(4) $(if $(3),$(STAGE_DIR)/$(3).odb,$(PNR_NETLIST)) \
+# Stage rule: name, script, upstream stage (none: the netlist), extra inputs, settings, folder, netlist
+define stage_in
+$(6)/$(1).stamp: $(if $(3),$(6)/$(3).stamp,$(7)) FORCE | $(6)
+	@STAGE_DIR=$(6) $(if $(3),STAGE_INPUT_ODB=$(6)/$(3).odb,PNR_NETLIST=$(7)) $(PYTHON) flow/stamp.py $$@ \
+	  --inputs flow/$(2) flow/open.tcl $(4) $(if $(3),$(6)/$(3).odb,$(7)) \
 	  --values $(foreach v,$(5),'$(v)=$($(v))') \
-	  --outputs $(STAGE_DIR)/$(1).odb $(STAGE_DIR)/$(1).def \
-	  -- $(call pnr_stage,flow/$(2),$(STAGE_DIR)/$(1).log)
+	  --outputs $(6)/$(1).odb $(6)/$(1).def \
+	  -- $(call pnr_stage,flow/$(2),$(6)/$(1).log)
 endef
+# A stage of release 1.0, in its folder
+stage = $(call stage_in,$(1),$(2),$(3),$(4),$(5),$(STAGE_DIR),$(PNR_NETLIST))
 
-$(eval $(call stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),DIE_AREA CORE_AREA SITE MACRO_CHANNEL_A MACRO_CHANNEL_B MACRO_CHANNEL_C CHANNEL_MOUTH COLUMN_BAND_WIDTH MACRO_PAIR_GAP MACRO_HALO DLINE_GAP RE_GAP TRACKS_X_PITCH TRACKS_Y_PITCH LEF_FILES))
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA SITE MACRO_CHANNEL_A MACRO_CHANNEL_B MACRO_CHANNEL_C CHANNEL_MOUTH COLUMN_BAND_WIDTH MACRO_PAIR_GAP MACRO_HALO DLINE_GAP RE_GAP TRACKS_X_PITCH TRACKS_Y_PITCH LEF_FILES
+GRID_SETTINGS = GRID_RING_WIDTH GRID_RING_SPACING GRID_TM1_WIDTH GRID_TM1_PITCH GRID_MACRO_M5_WIDTH GRID_MACRO_M5_PITCH COLUMN_BAND_WIDTH
+SLICES_SETTINGS = SLICE_TOLERANCE SLICE_SUM_OFFSET
+SCAN_STITCH_SETTINGS = SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_BUS_CLOCK SCAN_FIRST_STAGE_PATTERN
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_SDC
+DETAIL_PLACE_SETTINGS = FLOW_SDC SLICE_TOLERANCE COLUMN_BAND_WIDTH
+
+$(eval $(call stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage,scan_swap,scan_swap.tcl,floorplan,,SCAN_SWAP))
-$(eval $(call stage,grid,grid.tcl,scan_swap,,GRID_RING_WIDTH GRID_RING_SPACING GRID_TM1_WIDTH GRID_TM1_PITCH GRID_MACRO_M5_WIDTH GRID_MACRO_M5_PITCH COLUMN_BAND_WIDTH))
+$(eval $(call stage,grid,grid.tcl,scan_swap,,$(GRID_SETTINGS)))
 $(eval $(call stage,pins,pins.tcl,grid,,PIN_SPACING_FE MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
-$(eval $(call stage,slices,slices.tcl,pins,flow/slice_slots.tcl,SLICE_TOLERANCE SLICE_SUM_OFFSET))
+$(eval $(call stage,slices,slices.tcl,pins,flow/slice_slots.tcl,$(SLICES_SETTINGS)))
 $(eval $(call stage,place_initial,place_initial.tcl,slices,,PLACE_DENSITY))
-$(eval $(call stage,scan_stitch,scan_stitch.tcl,place_initial,,SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_BUS_CLOCK SCAN_FIRST_STAGE_PATTERN))
-$(eval $(call stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_SDC))
-$(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,FLOW_SDC SLICE_TOLERANCE COLUMN_BAND_WIDTH))
+$(eval $(call stage,scan_stitch,scan_stitch.tcl,place_initial,,$(SCAN_STITCH_SETTINGS)))
+$(eval $(call stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),$(GLOBAL_PLACE_SETTINGS)))
+$(eval $(call stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,$(DETAIL_PLACE_SETTINGS)))
 
 CORNER_INPUTS = flow/open_corners.tcl $(FLOW_SDC_FILES)
 TIMING_SETTINGS = TIMING_MODES RCX_RULES DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FAST_LIB_FILES
-$(eval $(call stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(TIMING_SETTINGS) CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW MACRO_CLOCK_MARGIN SLICE_TOLERANCE))
-
-$(eval $(call stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER DIODE_CELL ANTENNA_RATIO_MARGIN))
-
+CTS_SETTINGS = $(TIMING_SETTINGS) CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW MACRO_CLOCK_MARGIN SLICE_TOLERANCE
+GLOBAL_ROUTE_SETTINGS = $(TIMING_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER DIODE_CELL ANTENNA_RATIO_MARGIN
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_THREADS DETAIL_ROUTE_SEED
+FINAL_SETTINGS = $(TIMING_SETTINGS) FILL_CELLS SPEF_SCALE_SLOW SPEF_SCALE_FAST
+
+$(eval $(call stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call stage,detail_route,detail_route.tcl,global_route,$(CORNER_INPUTS) $(STAGE_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stage,eco,eco.tcl,detail_route,$(CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN))
-$(eval $(call stage,final,finish.tcl,eco,$(CORNER_INPUTS),$(TIMING_SETTINGS) FILL_CELLS SPEF_SCALE_SLOW SPEF_SCALE_FAST))
+$(eval $(call stage,final,finish.tcl,eco,$(CORNER_INPUTS),$(FINAL_SETTINGS)))
+
+include flow/release2.mk
 
 # Stream the final layout with the kit's cell and macro layouts
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE
@@ -111,8 +124,9 @@ check-floorplan:
 
 # Measure the slices on any saved database
 SLICE_ODB ?= $(STAGE_DIR)/detail_place.odb
+SLICE_LOG_DIR ?= $(STAGE_DIR)
 slice-report:
-	STAGE_INPUT_ODB=$(SLICE_ODB) SLICE_REPORT=$(SLICE_ODB:.odb=.slices.txt) $(call pnr_stage,flow/slice_report.tcl,$(STAGE_DIR)/slice_report.log)
+	STAGE_INPUT_ODB=$(SLICE_ODB) SLICE_REPORT=$(SLICE_ODB:.odb=.slices.txt) $(call pnr_stage,flow/slice_report.tcl,$(SLICE_LOG_DIR)/slice_report.log)
 
 # Landing checks: function, flow through global placement, equivalence, scan and floorplan
 .PHONY: check
@@ -234,8 +248,10 @@ check-view-sdc:
 
 # Capture random loads on the final netlist and compare with the response of the placed netlist
 .PHONY: scan-capture scan-capture-faults scan-capture-eco
+CAPTURE_DIR ?= $(STAGE_DIR)
 scan-capture:
-	scripts/scan_capture.sh --reference $(STAGE_DIR)/detail_place.v $(STAGE_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+	$(if $(filter-out $(STAGE_DIR),$(CAPTURE_DIR)),SCAN_CAPTURE_WORK=$(CAPTURE_DIR)/scan_capture_reference) \
+	  scripts/scan_capture.sh --reference $(CAPTURE_DIR)/detail_place.v $(CAPTURE_DIR)/final.v $(CAPTURE_DIR)/scan_chains.txt
 
 # Compare the first ECO's netlist with the placed netlist of release 1.0, where only the flops
 # that the gated BIST enable reaches may differ
@@ -329,13 +345,14 @@ check-eco-views:
 
 # Run the project's own checks on a finished layout
 # The ECO keeps the release's scan chains, so both layouts take the release's chain report.
+LAYOUT_CHAINS ?= $(STAGE_DIR)/scan_chains.txt
 layout-checks: $(LAYOUT_DIR)/gds.stamp
 	$(MAKE) slice-report SLICE_ODB=$(LAYOUT_DIR)/final.odb
 	$(MAKE) clock-report
 	$(MAKE) exception-report EXCEPTION_ODB=$(LAYOUT_DIR)/final.odb EXCEPTION_DIR=$(LAYOUT_DIR)/exceptions
 	$(MAKE) check-tm2
-	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
-	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(STAGE_DIR)/scan_chains.txt
+	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
+	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 
 # Rebuild release 1.0 and ECO 1 from the RTL and sign both off
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. Both configurations are run, and the target

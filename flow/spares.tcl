@@ -1,0 +1,175 @@
+# Spare cells of release 2.0
+# Clusters of the same mix of gates and one scan flop stand on a regular grid over the standard-cell area, so that
+# a later change can be made in metal only. Each cluster ties every input through its own tie cells, at most
+# SPARE_TIE_FANOUT loads each, and leaves every output open. The flop's reset is held asserted and its clock, data
+# and scan inputs are tied low, so that its output is a known 0; it is on no chain. The cells are FIRM, so the
+# placers keep the grid; the gates and tie cells are dont_touch, the flop is not, since the clock tree builder
+# stops on a dont_touch flop.
+
+source [file join [file dirname [info script]] open.tcl]
+
+set db [ord::get_db]
+set prefix $::env(SPARE_PREFIX)
+set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set core [$block getCoreArea]
+set row_height [expr {round(3.78 * $dbu)}]
+set site [expr {round(0.48 * $dbu)}]
+
+# The cluster's cells, by role and master
+set mix {}
+foreach item $::env(SPARE_MIX) {
+  lassign [split $item :] role master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  lappend mix [list $role $master]
+}
+set tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
+set tie_pin $::env(SPARE_TIE_PIN)
+set fanout $::env(SPARE_TIE_FANOUT)
+set inputs 0
+foreach entry $mix {
+  foreach mterm [[lindex $entry 1] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+}
+set ties [expr {($inputs + $fanout - 1) / $fanout}]
+set width [expr {$ties * [$tie_master getWidth]}]
+foreach entry $mix {
+  incr width [[lindex $entry 1] getWidth]
+}
+
+# Areas where no spare may stand: every blockage (the macro halos, the blocked rows above the column, the bank
+# channels and the wire band east of the column) and every cell already held in place (macros and slice registers)
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc free {x0 y0 x1 y1} {
+  foreach box $::keepouts {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The row that holds a cluster at (x, y), or NULL
+proc row_at {x0 y0 x1} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+# Find a spot for a cluster within a few rows and sites of its grid point
+proc find_spot {x y} {
+  set core [$::block getCoreArea]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $::row_height) * $::row_height}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $::site) * $::site - ($::width / 2 / $::site) * $::site}]
+  foreach dy {0 1 -1 2 -2} {
+    foreach dx {0 20 -20 40 -40} {
+      set x0 [expr {$x + $dx * $::site}]
+      set y0 [expr {$y + $dy * $::row_height}]
+      set x1 [expr {$x0 + $::width}]
+      set row [row_at $x0 $y0 $x1]
+      if {$row ne "NULL" && [free $x0 $y0 $x1 [expr {$y0 + $::row_height}]]} {
+        return [list $x0 $y0 $row]
+      }
+    }
+  }
+  return {}
+}
+
+# Build one cluster at a spot
+proc build_cluster {name x y row} {
+  set orient [$row getOrient]
+  set cells {}
+  set loads {}
+  set nets {}
+  foreach entry $::mix {
+    lassign $entry role master
+    set inst [odb::dbInst_create $::block $master "$name$role"]
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set position 0
+  for {set tie 0} {$tie < $::ties} {incr tie} {
+    set inst [odb::dbInst_create $::block $::tie_master "${name}tie$tie"]
+    set net [odb::dbNet_create $::block "${name}tie$tie"]
+    [$inst findITerm $::tie_pin] connect $net
+    foreach iterm [lrange $loads $position [expr {$position + $::fanout - 1}]] {
+      $iterm connect $net
+    }
+    incr position $::fanout
+    lappend nets $net
+    # The first tie cell leads the row and the others close it
+    if {$tie == 0} {
+      set cells [linsert $cells 0 $inst]
+    } else {
+      lappend cells $inst
+    }
+  }
+  # Hold the gates, tie cells and tie nets once they are connected
+  foreach inst $cells {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+    if {![string match *flop [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  return [llength $cells]
+}
+
+# Lay the grid over the core, half a pitch in from its corner
+set clusters 0
+set cells 0
+set skipped {}
+set columns [expr {([$core dx] - $pitch / 2) / $pitch + 1}]
+set rows [expr {([$core dy] - $pitch / 2) / $pitch + 1}]
+for {set j 0} {$j < $rows} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {[$core xMin] + $pitch / 2 + $i * $pitch}]
+    set y [expr {[$core yMin] + $pitch / 2 + $j * $pitch}]
+    set spot [find_spot $x $y]
+    if {$spot eq {}} {
+      lappend skipped "($i,$j)"
+      continue
+    }
+    lassign $spot x0 y0 row
+    incr cells [build_cluster "${prefix}${i}_${j}_" $x0 $y0 $row]
+    incr clusters
+  }
+}
+global_connect
+
+puts [format "spares: %d clusters of %d cells on a %.2f um grid of %d x %d points, %d cells in all" \
+  $clusters [expr {[llength $mix] + $ties}] [ord::dbu_to_microns $pitch] $columns $rows $cells]
+puts "spares: [llength $skipped] grid points fall on macros, blockages or held cells: [join $skipped { }]"
+puts "spares: $inputs inputs a cluster on $ties tie cells of $::env(SPARE_TIE_CELL)"
+
+save_stage spares
