@@ -31,7 +31,7 @@ set fanout $::env(SPARE_TIE_FANOUT)
 set inputs 0
 foreach entry $mix {
   foreach mterm [[lindex $entry 1] getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       incr inputs
     }
   }
@@ -107,7 +107,7 @@ proc build_cluster {name x y row} {
     lappend cells $inst
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
         lappend loads $iterm
       }
     }
@@ -115,7 +115,7 @@ proc build_cluster {name x y row} {
   set position 0
   for {set tie 0} {$tie < $::ties} {incr tie} {
     set inst [odb::dbInst_create $::block $::tie_master "${name}tie$tie"]
-    set net [odb::dbNet_create $::block "${name}tie$tie"]
+    set net [odb::dbNet_create $::block "${name}low$tie"]
     [$inst findITerm $::tie_pin] connect $net
     foreach iterm [lrange $loads $position [expr {$position + $::fanout - 1}]] {
       $iterm connect $net
