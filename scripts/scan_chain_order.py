@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Trace every scan chain of a netlist from scan_in to scan_out."""
 import argparse
+import os
 import sys
 
 from gate_netlist import BUFFER, INVERTER, NetlistError, output_net, read_netlist
@@ -75,6 +76,8 @@ def main():
     parser.add_argument("report", help="chain report: chain, domain, length, first and last flop")
     parser.add_argument("output", help="order to write: chain, domain, position and flop")
     parser.add_argument("--same-as", metavar="ORDER", help="order traced in the reference netlist, to hold this one to")
+    parser.add_argument("--spare-prefix", metavar="PREFIX", default=os.environ.get("SPARE_PREFIX", ""),
+                        help="name prefix of the spare cells, whose flops are on no chain (default: $SPARE_PREFIX)")
     args = parser.parse_args()
 
     # An unreadable netlist exits with 2, and chains that differ from the report or the reference with 3.
@@ -99,7 +102,12 @@ def main():
             print(f"scan chain order: chain {chain} traces {len(flops)} flops from {flops[0]} to {flops[-1]}, "
                   f"and the report gives {length} from {first} to {last}")
             errors += 1
-    scan_flops = sum(1 for instance in netlist.instances.values() if "SCD" in instance.pins)
+    # Spare flops stand outside the chains, so they are counted apart
+    scan_cells = [instance.name for instance in netlist.instances.values() if "SCD" in instance.pins]
+    spares = [name for name in scan_cells if args.spare_prefix and name.startswith(args.spare_prefix)]
+    scan_flops = len(scan_cells) - len(spares)
+    if args.spare_prefix:
+        print(f"scan chain order: {len(spares)} spare flops ({args.spare_prefix}*) on no chain, left out")
     if scan_flops != sum(len(flops) for flops in chains):
         print(f"scan chain order: {scan_flops} scan flops, of which the chains hold {sum(len(flops) for flops in chains)}")
         errors += 1
