@@ -177,6 +177,8 @@ export VIEW_DIR
 VIEW_SDC = constraints/func.sdc
 export VIEW_SDC
 VIEW_LOGS = $(VIEW_DIR)/logs
+# The folder of the chain report that the traced chains must match: the ECO keeps the release's chains
+VIEW_CHAIN_DIR ?= $(STAGE_DIR)
 SLICE_SETTINGS = MACRO_HALO SLICE_TOLERANCE SLICE_SUM_OFFSET SLICE_SUM_PATTERN SLICE_LANE_PATTERN SLICE_LANE_ROWS
 views: $(LAYOUT_DIR)/gds.stamp
 	rm -rf $(VIEW_DIR)
@@ -192,7 +194,7 @@ views: $(LAYOUT_DIR)/gds.stamp
 	    $(call pnr_stage,flow/view_sdc.tcl,$(VIEW_LOGS)/sdc_$$mode.log) > /dev/null || exit 1; \
 	  tail -1 $(VIEW_LOGS)/sdc_$$mode.log; \
 	done
-	STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb SCAN_CHAIN_LIST=$(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
+	STAGE_DIR=$(VIEW_CHAIN_DIR) STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb SCAN_CHAIN_LIST=$(VIEW_DIR)/$(DESIGN)_scan_chains.txt \
 	  $(call pnr_stage,scripts/scan_chains.tcl,$(VIEW_LOGS)/scan_chains.log) > /dev/null
 	tail -1 $(VIEW_LOGS)/scan_chains.log
 	STAGE_INPUT_ODB=$(LAYOUT_DIR)/final.odb SLICE_REPORT=$(VIEW_DIR)/slices/$(DESIGN)_slices.txt \
@@ -354,25 +356,32 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 
-# Rebuild release 1.0 and ECO 1 from the RTL and sign both off
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command. Both configurations are run, and the target
-# fails if either fails.
+# Rebuild releases 1.0, 1.1 and 2.0 from the RTL and sign them off
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The three configurations are run one after
+# another, since a recording run rewrites the record, and the target fails if any fails.
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) route
 	$(MAKE) eco
+	$(MAKE) v2-place
+	$(MAKE) v2-route
 	$(MAKE) views
 	$(MAKE) check-views
 	$(MAKE) eco-views
 	$(MAKE) check-eco-views
+	$(MAKE) v2-views
+	$(MAKE) check-v2-views
 	$(MAKE) layout-checks
 	$(MAKE) scan-capture
 	scripts/xcheck.sh
 	$(MAKE) layout-checks LAYOUT_DIR=$(ECO_DIR)
 	$(MAKE) scan-capture-eco
 	XCHECK_RTL=$(CURDIR)/$(ECO_DIR)/rtl XCHECK_WORK=$(CURDIR)/$(ECO_DIR)/xcheck scripts/xcheck.sh
+	$(MAKE) v2-layout-checks
+	$(MAKE) port-nets
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_v2.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

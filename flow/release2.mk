@@ -88,7 +88,7 @@ spare-report: $(V2_DIR)/final.stamp
 # Hand-off views of release 2.0, in a folder of their own
 V2_VIEW_DIR = $(V2_DIR)/views
 v2-views: $(V2_DIR)/gds.stamp
-	$(MAKE) views LAYOUT_DIR=$(V2_DIR) VIEW_DIR=$(V2_VIEW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) views LAYOUT_DIR=$(V2_DIR) VIEW_DIR=$(V2_VIEW_DIR) VIEW_CHAIN_DIR=$(V2_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR)
 	@if cmp -s $(VIEW_DIR)/$(DESIGN).lef $(V2_VIEW_DIR)/$(DESIGN).lef; then \
 	  echo "v2 views: the abstract equals release 1.0's, though the pins moved"; exit 1; fi
 	@echo "v2 views: $(V2_VIEW_DIR)/$(DESIGN).lef is new"
