@@ -1,6 +1,6 @@
 # Release 2.0: the flow of release 1.0 with its own pin plan and spare cells, on the synthesized ECO 1 netlist
 # The stages run the same scripts with the same settings, in their own folder. Pins take release 2.0's pin
-# script, and the spares stage comes between scan stitching and global placement, which CI's flow reaches.
+# script, and the spares stage comes between global and detailed placement, which CI's flow reaches.
 
 include flow/settings_v2.mk
 
@@ -17,9 +17,9 @@ $(eval $(call v2_stage,pins,pins_v2.tcl,grid,$(V2_PIN_PLAN),V2_PIN_PLAN MACRO_HA
 $(eval $(call v2_stage,slices,slices.tcl,pins,flow/slice_slots.tcl,$(SLICES_SETTINGS)))
 $(eval $(call v2_stage,place_initial,place_initial.tcl,slices,,PLACE_DENSITY))
 $(eval $(call v2_stage,scan_stitch,scan_stitch.tcl,place_initial,,$(SCAN_STITCH_SETTINGS)))
-$(eval $(call v2_stage,spares,spares.tcl,scan_stitch,,SPARE_PREFIX SPARE_PITCH SPARE_MIX SPARE_TIE_CELL SPARE_TIE_PIN SPARE_TIE_FANOUT))
-$(eval $(call v2_stage,global_place,global_place.tcl,spares,$(FLOW_SDC_FILES),$(GLOBAL_PLACE_SETTINGS)))
-$(eval $(call v2_stage,detail_place,detail_place.tcl,global_place,$(FLOW_SDC_FILES) flow/slice_slots.tcl,$(DETAIL_PLACE_SETTINGS)))
+$(eval $(call v2_stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),$(GLOBAL_PLACE_SETTINGS)))
+$(eval $(call v2_stage,spares,spares.tcl,global_place,flow/slice_slots.tcl,SPARE_PREFIX SPARE_PITCH SPARE_MIX SPARE_TIE_CELL SPARE_TIE_PIN SPARE_TIE_FANOUT))
+$(eval $(call v2_stage,detail_place,detail_place.tcl,spares,$(FLOW_SDC_FILES) flow/slice_slots.tcl,$(DETAIL_PLACE_SETTINGS)))
 $(eval $(call v2_stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(CTS_SETTINGS)))
 $(eval $(call v2_stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call v2_stage,detail_route,detail_route.tcl,global_route,$(CORNER_INPUTS) $(V2_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
@@ -46,7 +46,7 @@ $(V2_DIR)/route_picture.stamp: $(V2_DIR)/final.stamp FORCE
 	  -- env QT_QPA_PLATFORM=offscreen STAGE_DIR=$(V2_DIR) STAGE_INPUT_DEF=$(V2_DIR)/final.def \
 	  openroad -threads $(NUM_CORES) -no_splash -exit -log $(V2_DIR)/route_picture.log flow/route_picture.tcl
 
-.PHONY: v2-place v2-route ci-flow-v2 constraint-check-v2 check-floorplan-v2 equivalence-placed-v2 port-nets pin-table \
+.PHONY: v2-place v2-route ci-flow-v2 check-pin-swap-v2 constraint-check-v2 check-floorplan-v2 equivalence-placed-v2 port-nets pin-table \
   spare-report v2-views check-v2-views v2-layout-checks
 v2-place: $(V2_DIR)/detail_place.stamp $(V2_DIR)/picture.stamp
 v2-route: $(V2_DIR)/gds.stamp $(V2_DIR)/route_picture.stamp
@@ -61,6 +61,11 @@ check-floorplan-v2:
 	  --pin-plan $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX)
 
 ci-flow-v2: $(V2_DIR)/detail_place.stamp constraint-check-v2 check-floorplan-v2
+
+# The pin rules must fail on a copy of the placed DEF with two bits of one bus swapped
+check-pin-swap-v2: $(V2_DIR)/detail_place.stamp
+	PIN_SWAP_WORK=$(V2_DIR)/pin_swap scripts/check_pin_swap.sh $(V2_DIR)/detail_place.def $(V2_DIR)/scan_chains.txt \
+	  $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX)
 
 # Prove release 2.0's placed netlist, with its chains and spares, equal to the patched RTL
 equivalence-placed-v2: $(V2_DIR)/detail_place.stamp

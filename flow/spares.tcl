@@ -7,6 +7,7 @@
 # stops on a dont_touch flop.
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] slice_slots.tcl]
 
 set db [ord::get_db]
 set prefix $::env(SPARE_PREFIX)
@@ -55,8 +56,30 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc free {x0 y0 x1 y1} {
-  foreach box $::keepouts {
+# Keep the spares out of each slice's rows as a whole
+# The registers of a slice stand in bit order with their wires between them. A cluster placed among the lane
+# accumulators under u_re0 and u_re1 moved them and left 6 gcells of vertical overflow between the two macros.
+set zones {}
+set flop_width [[$db findMaster sg13g2_sdfrbpq_1] getWidth]
+foreach slot [slice_slots] {
+  lassign $slot name group bit x y
+  set kind [lindex [split $group .] 0]
+  set box [list $x $y [expr {$x + $flop_width}] [expr {$y + $row_height}]]
+  if {[dict exists $zones $kind]} {
+    lassign [dict get $zones $kind] x0 y0 x1 y1
+    set box [list [expr {min($x0, [lindex $box 0])}] [expr {min($y0, [lindex $box 1])}] \
+      [expr {max($x1, [lindex $box 2])}] [expr {max($y1, [lindex $box 3])}]]
+  }
+  dict set zones $kind $box
+}
+dict for {kind box} $zones {
+  lappend keepouts $box
+  puts [format "spares: no spare among the %s slots, x %.2f to %.2f um, y %.2f to %.2f um" $kind \
+    {*}[lmap value [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]] {ord::dbu_to_microns $value}]]
+}
+
+proc free {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
       return 0
@@ -65,31 +88,58 @@ proc free {x0 y0 x1 y1} {
   return 1
 }
 
-# The row that holds a cluster at (x, y), or NULL
+# Index the rows by their bottom edge
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] $row]
+}
 proc row_at {x0 y0 x1} {
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
-      return $row
+  if {[dict exists $::rows_at $y0]} {
+    foreach entry [dict get $::rows_at $y0] {
+      lassign $entry left right row
+      if {$left <= $x0 && $right >= $x1} {
+        return $row
+      }
     }
   }
   return NULL
 }
 
-# Find a spot for a cluster within a few rows and sites of its grid point
+# Find the free spot nearest a grid point, within half a pitch
+# A grid point on a macro, a channel or the wire band moves to the nearest rows where cells may stand, such as the
+# rows under channel C or beside the delay line. One with no such spot within half a pitch is left out.
+set reach [expr {$pitch / 2}]
+set step [expr {10 * $site}]
+set offsets {}
+for {set dy [expr {-($reach / $row_height)}]} {$dy <= $reach / $row_height} {incr dy} {
+  for {set dx [expr {-($reach / $step)}]} {$dx <= $reach / $step} {incr dx} {
+    set distance [expr {abs($dx) * $step + abs($dy) * $row_height}]
+    if {$distance <= $reach} {
+      lappend offsets [list $distance [expr {$dx * $step}] [expr {$dy * $row_height}]]
+    }
+  }
+}
+set offsets [lsort -integer -index 0 $offsets]
 proc find_spot {x y} {
   set core [$::block getCoreArea]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $::row_height) * $::row_height}]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $::site) * $::site - ($::width / 2 / $::site) * $::site}]
-  foreach dy {0 1 -1 2 -2} {
-    foreach dx {0 20 -20 40 -40} {
-      set x0 [expr {$x + $dx * $::site}]
-      set y0 [expr {$y + $dy * $::row_height}]
-      set x1 [expr {$x0 + $::width}]
-      set row [row_at $x0 $y0 $x1]
-      if {$row ne "NULL" && [free $x0 $y0 $x1 [expr {$y0 + $::row_height}]]} {
-        return [list $x0 $y0 $row]
-      }
+  set near {}
+  foreach box $::keepouts {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x + $::width + $::reach && $bx1 > $x - $::reach && $by0 < $y + $::row_height + $::reach && $by1 > $y - $::reach} {
+      lappend near $box
+    }
+  }
+  foreach offset $::offsets {
+    lassign $offset distance dx dy
+    set x0 [expr {$x + $dx}]
+    set y0 [expr {$y + $dy}]
+    set x1 [expr {$x0 + $::width}]
+    set row [row_at $x0 $y0 $x1]
+    if {$row ne "NULL" && [free $x0 $y0 $x1 [expr {$y0 + $::row_height}] $near]} {
+      return [list $x0 $y0 $row $distance]
     }
   }
   return {}
@@ -149,6 +199,7 @@ proc build_cluster {name x y row} {
 set clusters 0
 set cells 0
 set skipped {}
+set moved {}
 set columns [expr {([$core dx] - $pitch / 2) / $pitch + 1}]
 set rows [expr {([$core dy] - $pitch / 2) / $pitch + 1}]
 for {set j 0} {$j < $rows} {incr j} {
@@ -160,16 +211,20 @@ for {set j 0} {$j < $rows} {incr j} {
       lappend skipped "($i,$j)"
       continue
     }
-    lassign $spot x0 y0 row
+    lassign $spot x0 y0 row distance
     incr cells [build_cluster "${prefix}${i}_${j}_" $x0 $y0 $row]
     incr clusters
+    if {$distance > 0} {
+      lappend moved [format "(%d,%d) %.1f um" $i $j [ord::dbu_to_microns $distance]]
+    }
   }
 }
 global_connect
 
 puts [format "spares: %d clusters of %d cells on a %.2f um grid of %d x %d points, %d cells in all" \
   $clusters [expr {[llength $mix] + $ties}] [ord::dbu_to_microns $pitch] $columns $rows $cells]
-puts "spares: [llength $skipped] grid points fall on macros, blockages or held cells: [join $skipped { }]"
+puts "spares: [llength $moved] clusters moved off their grid points to free rows: [join $moved {, }]"
+puts "spares: [llength $skipped] grid points have no free spot within half a pitch: [join $skipped { }]"
 puts "spares: $inputs inputs a cluster on $ties tie cells of $::env(SPARE_TIE_CELL)"
 
 save_stage spares

@@ -47,6 +47,14 @@ step scan-shift scripts/scan_shift.sh build/pnr/detail_place.v build/pnr/scan_ch
 step early-signoff signoff_step build/ci/early.log run signoff/baltrum_acq.toml --early build/pnr/detail_place.def --out build/signoff/ci-early
 step floorplan-targets make check-floorplan PLACED_DEF=build/pnr/detail_place.def
 
+# Release 2.0: its function, its flow through the spares to detailed placement, and its placed netlist
+step v2-function signoff_step build/ci/v2_function.log run signoff/baltrum_acq_v2.toml --only lock,design,bench --out build/signoff/ci-v2-function
+step v2-flow-to-detailed-placement make ci-flow-v2
+step v2-pin-check-fails-on-swap make check-pin-swap-v2
+step v2-equivalence make equivalence-placed-v2
+step v2-scan-shift scripts/scan_shift.sh build/v2/detail_place.v build/v2/scan_chains.txt
+step v2-early-signoff signoff_step build/ci/v2_early.log run signoff/baltrum_acq_v2.toml --early build/v2/detail_place.def --out build/signoff/ci-v2-early
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

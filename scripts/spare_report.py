@@ -103,6 +103,20 @@ def main():
                          if name not in spares and not sizes[master][2] and not NON_LOGIC.match(master)])
     if not len(logic):
         fail("no logic cell")
+
+    # Find the logic cells outside every placement blockage, where the grid may put spares
+    text = open(args.def_path).read()
+    section = re.search(r"^BLOCKAGES (\d+) ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if not section:
+        fail(f"no BLOCKAGES section in {args.def_path}")
+    boxes = [tuple(int(v) for v in box) for box in
+             re.findall(r"- PLACEMENT (?:\+ SOFT )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", section.group(2))]
+    if len(boxes) != int(section.group(1)):
+        fail(f"{len(boxes)} of {section.group(1)} placement blockages read")
+    free = numpy.ones(len(logic), dtype=bool)
+    for x0, y0, x1, y1 in boxes:
+        free &= ~((logic[:, 0] >= x0) & (logic[:, 0] <= x1) & (logic[:, 1] >= y0) & (logic[:, 1] <= y1))
+    print(f"spare report: {free.sum()} of {len(logic)} logic cells outside the {len(boxes)} placement blockages")
     masters = sorted({master for _, master in mix})
     distances = {}
     for master in masters:
@@ -110,7 +124,8 @@ def main():
         nearest = numpy.full(len(logic), numpy.inf)
         for site in sites:
             numpy.minimum(nearest, numpy.abs(logic - site).sum(axis=1), out=nearest)
-        distances[master] = (nearest.max() / dbu, numpy.percentile(nearest, 99) / dbu, len(sites))
+        distances[master] = (nearest.max() / dbu, numpy.percentile(nearest, 99) / dbu, len(sites),
+                             nearest[free].max() / dbu if free.any() else float("nan"))
         print(f"spare report: {master} nearest within {distances[master][0]:.1f} um of every logic cell")
 
     # Counts
@@ -124,13 +139,15 @@ def main():
     for role, master in mix:
         count = sum(1 for cluster in clusters.values() if cluster.get(role) == master)
         lines.append(f"{role:8s} {master:18s} {count:6d}")
-    lines += ["", f"{'master':18s} {'cells':>6s} {'worst (um)':>11s} {'99% (um)':>9s}"]
+    lines += ["", f"{'master':18s} {'cells':>6s} {'worst (um)':>11s} {'99% (um)':>9s} {'worst outside blockages (um)':>29s}"]
     for master in masters:
-        worst, percentile, count = distances[master]
-        lines.append(f"{master:18s} {count:6d} {worst:11.1f} {percentile:9.1f}")
+        worst, percentile, count, outside = distances[master]
+        lines.append(f"{master:18s} {count:6d} {worst:11.1f} {percentile:9.1f} {outside:29.1f}")
     lines += ["", f"Distances are Manhattan, centre to centre, from each of the {len(logic)} logic cells (every cell "
                   "other than spares, macros, fill, decap, antenna diodes and tie cells) to the nearest spare of the "
-                  "master.", "",
+                  f"master. The last column takes only the {free.sum()} logic cells outside every placement blockage "
+                  "(the bank channels, the wire band, the blocked rows and the macro halos), where the grid may put "
+                  "spares.", "",
               f"{'components in the DEF':52s} {total:7d}",
               f"{'cells as sign-off counts them (no fill, decap, macro)':52s} {counted:7d}",
               f"{'  of which spares':52s} {counted_spares:7d}",
