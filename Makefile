@@ -349,7 +349,7 @@ check-eco-views:
 # The ECO keeps the release's scan chains, so both layouts take the release's chain report.
 LAYOUT_CHAINS ?= $(STAGE_DIR)/scan_chains.txt
 layout-checks: $(LAYOUT_DIR)/gds.stamp
-	$(MAKE) slice-report SLICE_ODB=$(LAYOUT_DIR)/final.odb
+	$(MAKE) slice-report SLICE_ODB=$(LAYOUT_DIR)/final.odb SLICE_LOG_DIR=$(LAYOUT_DIR)
 	$(MAKE) clock-report
 	$(MAKE) exception-report EXCEPTION_ODB=$(LAYOUT_DIR)/final.odb EXCEPTION_DIR=$(LAYOUT_DIR)/exceptions
 	$(MAKE) check-tm2

@@ -1,6 +1,7 @@
 # Release 2.0: the flow of release 1.0 with its own pin plan and spare cells, on the synthesized ECO 1 netlist
 # The stages run the same scripts with the same settings, in their own folder. Pins take release 2.0's pin
-# script, and the spares stage comes between global and detailed placement, which CI's flow reaches.
+# script, the spares stage comes between global and detailed placement, which CI's flow reaches, and each clock pin
+# gets one root buffer after the clock tree stage.
 
 include flow/settings_v2.mk
 
@@ -21,7 +22,8 @@ $(eval $(call v2_stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILE
 $(eval $(call v2_stage,spares,spares.tcl,global_place,flow/slice_slots.tcl,SPARE_PREFIX SPARE_PITCH SPARE_MIX SPARE_TIE_CELL SPARE_TIE_PIN SPARE_TIE_FANOUT))
 $(eval $(call v2_stage,detail_place,detail_place.tcl,spares,$(FLOW_SDC_FILES) flow/slice_slots.tcl,$(DETAIL_PLACE_SETTINGS)))
 $(eval $(call v2_stage,cts,cts.tcl,detail_place,$(CORNER_INPUTS) flow/slice_slots.tcl,$(CTS_SETTINGS)))
-$(eval $(call v2_stage,global_route,global_route.tcl,cts,$(CORNER_INPUTS),$(GLOBAL_ROUTE_SETTINGS)))
+$(eval $(call v2_stage,clock_root,clock_root.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) CLOCK_PORTS CLOCK_ROOT_CELL))
+$(eval $(call v2_stage,global_route,global_route.tcl,clock_root,$(CORNER_INPUTS),$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call v2_stage,detail_route,detail_route.tcl,global_route,$(CORNER_INPUTS) $(V2_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call v2_stage,eco,eco.tcl,detail_route,$(CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN))
 $(eval $(call v2_stage,final,finish.tcl,eco,$(CORNER_INPUTS),$(FINAL_SETTINGS)))
@@ -105,7 +107,6 @@ check-v2-views:
 v2-layout-checks: $(V2_DIR)/gds.stamp
 	$(MAKE) layout-checks LAYOUT_DIR=$(V2_DIR) LAYOUT_CHAINS=$(V2_DIR)/scan_chains.txt
 	$(MAKE) scan-capture CAPTURE_DIR=$(V2_DIR)
-	$(MAKE) slice-report SLICE_ODB=$(V2_DIR)/final.odb SLICE_LOG_DIR=$(V2_DIR)
 	$(MAKE) check-floorplan-v2 V2_PLACED_DEF=$(V2_DIR)/final.def
 	$(MAKE) pin-table
 	$(MAKE) spare-report

@@ -20,3 +20,6 @@ export SPARE_TIE_CELL = sg13g2_tielo
 export SPARE_TIE_PIN = L_LO
 # Liberty's fanout limit
 export SPARE_TIE_FANOUT = 8
+
+# Clock roots: the buffer that each clock pin drives, as release 1.0's hclk root
+export CLOCK_ROOT_CELL = sg13g2_buf_8
