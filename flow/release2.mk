@@ -87,10 +87,17 @@ port-nets: $(STAGE_DIR)/global_route.stamp $(V2_DIR)/global_route.stamp
 
 # Pin table and spare report of the final layout
 pin-table: $(V2_DIR)/final.stamp
-	$(PYTHON) scripts/pin_table.py --def $(V2_DIR)/final.def --plan $(V2_PIN_PLAN) --output $(V2_DIR)/pin_table.rst
+	$(PYTHON) scripts/pin_table.py --def $(V2_DIR)/final.def --plan $(V2_PIN_PLAN) --compare $(STAGE_DIR)/final.def \
+	  --output $(V2_DIR)/pin_table.rst
 
 spare-report: $(V2_DIR)/final.stamp
 	$(PYTHON) scripts/spare_report.py --def $(V2_DIR)/final.def --prefix $(SPARE_PREFIX) --output $(V2_DIR)/spare_report.txt
+
+# Copy the pin table and the spare report into the integration notes
+.PHONY: doc-tables
+doc-tables: pin-table spare-report
+	cp $(V2_DIR)/pin_table.rst doc/pin_table_v2.rst
+	cp $(V2_DIR)/spare_report.txt doc/spare_report_v2.txt
 
 # Hand-off views of release 2.0, in a folder of their own
 V2_VIEW_DIR = $(V2_DIR)/views
