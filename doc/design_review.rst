@@ -212,3 +212,69 @@ and is kept here with its fix.
        ``bist_mode``. Release 1.0 parts need a core reset after a BIST.
      - bench run ``bist_release`` of ECO 1's configuration; run
        2026-12-26-eco1-bench and run 2026-12-26-eco1
+
+Release 2.0 review
+------------------
+
+The release 2.0 plan (pin plan, spare cells, ECO 1 synthesized) was reviewed
+against the requirements and the block as built for release 1.0. Four
+faults were found, and each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A pin check tightened to bit order would fail release 1.0's frozen
+       DEF, in which ``dm_im`` rises out of bit order and
+       ``ahb_hwdata[31:29]`` stand 600 um from the other bits. Every landing
+       would fail, with no way to mend release 1.0.
+     - serious
+     - The floorplan check takes its pin rules per release. Release 1.0's
+       DEF keeps its edge and layer rules. Release 2.0's is also held to
+       each group's edge, layer, order, pitch and contiguity from the pin
+       plan.
+     - CI steps ``floorplan-targets`` (release 1.0's placed DEF, its rules)
+       and ``v2-flow-to-detailed-placement`` (release 2.0's rules), and
+       ``v2-pin-check-fails-on-swap``, which requires the check to fail on
+       a copy of release 2.0's placed DEF with ``dm_re[3]`` and
+       ``dm_re[4]`` swapped; run 2026-12-26-pin-plan
+   * - R2-2
+     - Spare scan flops on no chain fail the rule that every scan flop is on
+       a chain, and spares inserted after the last stage that CI runs would
+       first be seen in ``make signoff``.
+     - serious
+     - Spares carry the prefix ``spare_``. The chain rules leave it out and
+       count the clusters, tied inputs and open outputs instead. The spares
+       are inserted between global and detailed placement, which CI's flow
+       of release 2.0 reaches.
+     - CI step ``v2-flow-to-detailed-placement`` (37 clusters, 777 tied
+       inputs, 407 open outputs), CI step ``v2-scan-shift`` and the scan
+       shift of the final netlist; run 2026-12-26-spares
+   * - R2-3
+     - The east pins were to be centred on registers that are not placed
+       when the pins are, and the pass-through's output registers stand
+       about 900 um west of the east edge, because they also feed the
+       decimator.
+     - medium
+     - The east group's height is computed from the outline and macros, and
+       the pin table in the integration notes gives the registers' distance
+       to their pins (804 to 1,078 um), which the 3.5 ns output budget
+       covers.
+     - sign-off's port budget items of ``signoff/baltrum_acq_v2.toml``; the
+       pin table; run 2026-12-26-pin-plan
+   * - R2-4
+     - "One pitch" conflicted with the ``fe_`` pins as built, which have one
+       wider step at a Metal5 strap over u_bank2, and pairing
+       ``scan_in[i]`` with ``scan_out[i]`` would split both buses.
+     - medium
+     - Release 2.0's pin script chooses a pitch of 4.20 um, which puts
+       every strap between two pins, and orders the south group
+       ``scan_in[0:8]`` then ``scan_out[0:8]``.
+     - release 2.0's pin check (one pitch a group) and sign-off's routing
+       check; run 2026-12-26-pin-plan

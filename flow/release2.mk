@@ -117,3 +117,12 @@ v2-layout-checks: $(V2_DIR)/gds.stamp
 	$(MAKE) check-floorplan-v2 V2_PLACED_DEF=$(V2_DIR)/final.def
 	$(MAKE) pin-table
 	$(MAKE) spare-report
+
+# Draw one spare cluster of the final layout
+SPARE_CLUSTER ?= $(SPARE_PREFIX)5_2_
+$(V2_DIR)/spare_picture.stamp: $(V2_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/spare_picture.tcl $(V2_DIR)/final.def \
+	  --values 'SPARE_CLUSTER=$(SPARE_CLUSTER)' --outputs $(V2_DIR)/spare_cluster.png \
+	  -- env QT_QPA_PLATFORM=offscreen STAGE_INPUT_DEF=$(V2_DIR)/final.def SPARE_CLUSTER=$(SPARE_CLUSTER) \
+	  SPARE_PICTURE=$(V2_DIR)/spare_cluster.png \
+	  openroad -gui -threads $(NUM_CORES) -no_splash -log $(V2_DIR)/spare_picture.log flow/spare_picture.tcl
