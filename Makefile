@@ -384,4 +384,5 @@ signoff:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_v2.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) spare-power || status=1; \
 	exit $$status

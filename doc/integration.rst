@@ -1,13 +1,52 @@
 Integration notes
 =================
 
-``baltrum_acq`` is a hard block of 2383.20 x 1515.78 um (sign-off run of
-commit 441e8e1) that sits between the digital front end (west) and the OFDM
+``baltrum_acq`` is a hard block of 2383.20 x 1515.78 um (sign-off runs of
+commits 441e8e1 and ca465c2) that sits between the digital front end (west) and the OFDM
 demodulator (east), with its register block on the modem's AHB-Lite fabric
 (north) and its test ports on the south edge. Its signal pins are on Metal2,
 Metal3 and Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is
 left to the modem top. Coordinates below are in um from the block's
 south-west corner, and positions along an edge are pin centres.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of the block for the next base-layer
+tape-out, with release 1.1's function, a designed pin plan and spare cells.
+Its outline, supply straps, modes, constraints, port budgets, scan chain
+lengths, resets, firmware rules and BIST sequence (release 1.1 parts) are
+those given in the sections below. Its pins, clock insertion delays, views
+and spares are its own, and this section gives them. Figures here come from
+the sign-off runs of release 2.0's layout (commit ca465c2, run
+2026-12-26-release-2.0) unless another source is named.
+
+Take release 2.0's views as a whole, from ``make v2-views``
+(``build/v2/views/``). Its abstract is new, since every signal pin has
+moved, and its netlist, GDS, parasitics, timing models and constraint views
+belong to that abstract alone. Do not mix them with release 1.0's or 1.1's
+files.
+
+.. include:: pin_table_v2.rst
+
+The pass-through's output registers (``dm_*``) also feed the decimator and
+stand near it, 804 to 1,078 um from the east pins. The flow's timing of the
+routed layout gives their worst path at the slow corner 3.08 ns of slack
+against the 3.5 ns output budget, and sign-off's timing of every port
+budget passes.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries 37 clusters of spare cells on a 250 um grid for
+metal-only changes, all named ``spare_<column>_<row>_<role>``
+(specification, section Release 2.0). Every input is tied low, every output
+is open, and the scan flop of each cluster is held in reset on no chain.
+The spares never switch, so they add only leakage, and your scan patterns
+need not know them. The report below is generated from the final DEF.
+
+.. include:: spare_report_v2.txt
+   :literal:
 
 Pins
 ----

@@ -93,6 +93,13 @@ pin-table: $(V2_DIR)/final.stamp
 spare-report: $(V2_DIR)/final.stamp
 	$(PYTHON) scripts/spare_report.py --def $(V2_DIR)/final.def --prefix $(SPARE_PREFIX) --output $(V2_DIR)/spare_report.txt
 
+# The spares' share of the power that sign-off measured on the workload
+V2_POWER_TABLE ?= build/signoff/baltrum_acq_v2/power/instances.tsv
+.PHONY: spare-power
+spare-power:
+	$(PYTHON) scripts/spare_report.py --def $(V2_DIR)/final.def --prefix $(SPARE_PREFIX) --power $(V2_POWER_TABLE) \
+	  --output $(V2_DIR)/spare_power.txt
+
 # Copy the pin table and the spare report into the integration notes
 .PHONY: doc-tables
 doc-tables: pin-table spare-report

@@ -172,3 +172,39 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 at global route, 0 after routing
      - 0 (sign-off DRC)
      - 903,413 (sign-off)
+   * - :doc:`2026-12-26-spares` (run 1)
+     - b6fbd0a
+     - release 2.0 to GDS, full sign-off: parasitics and gate-level simulation fail on the spares' tie nets
+     - +0.662 (flow)
+     - 0
+     - +0.124 (flow)
+     - 0 at global route
+     - 0 (router)
+     - 
+   * - :doc:`2026-12-26-spares` (runs 3 and 4)
+     - working tree of 38bd065
+     - global route of release 2.0: spares moved to free rows, then kept off the slice rows
+     - 
+     - 
+     - 
+     - 6 gcells, then 3 gcells
+     - 
+     - 
+   * - :doc:`2026-12-26-spares` (run 5)
+     - 38bd065
+     - release 2.0 to GDS, spares after global placement, full sign-off: all pass but ``record``; view check fails on hclk's least period
+     - +0.368 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 0 at global route
+     - 0 (sign-off DRC)
+     - 910,370 (sign-off)
+   * - :doc:`2026-12-26-pin-plan`, :doc:`2026-12-26-spares` (run 6)
+     - 84cfe9a
+     - release 2.0 to GDS with clock roots; view check 28 of 28
+     - +0.545 (flow)
+     - 0
+     - +0.115 (flow)
+     - 0 at global route
+     - 0 (router)
+     - 

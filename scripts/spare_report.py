@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=os.environ.get("LEF_FILES", "").split(),
                         help="LEF files of the cells and macros (default: $LEF_FILES)")
     parser.add_argument("--output", help="report to write")
+    parser.add_argument("--power", help="per-instance power table of a power analysis (instance, cell, internal_w, "
+                        "switching_w, leakage_w, total_w), to give the spares' share")
     args = parser.parse_args()
     if not args.lef:
         fail("no LEF file given and LEF_FILES is not set")
@@ -153,6 +155,27 @@ def main():
               f"{'cells as sign-off counts them (no fill, decap, macro)':52s} {counted:7d}",
               f"{'  of which spares':52s} {counted_spares:7d}",
               f"{'cells without the spares':52s} {counted - counted_spares:7d}"]
+    if args.power:
+        with open(args.power) as table:
+            header = table.readline().rstrip("\n").split("\t")
+            if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+                fail(f"{args.power}: header not read: {header}")
+            totals = {"all": [0.0] * 4, "spares": [0.0] * 4}
+            seen = set()
+            for line in table:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 6:
+                    fail(f"{args.power}: line not read: {line.strip()}")
+                values = [float(v) for v in fields[2:]]
+                for key in ("all", "spares") if fields[0] in spares else ("all",):
+                    totals[key] = [a + b for a, b in zip(totals[key], values)]
+                if fields[0] in spares:
+                    seen.add(fields[0])
+        if seen != spares:
+            fail(f"{args.power}: {len(spares - seen)} spare cells have no power row")
+        lines += ["", f"Power of {args.power} (W):", f"{'':8s} {'internal':>12s} {'switching':>12s} {'leakage':>12s} {'total':>12s}"]
+        for key in ("all", "spares"):
+            lines.append(f"{key:8s} " + " ".join(f"{value:12.4e}" for value in totals[key]))
     report = "\n".join(lines) + "\n"
     print(report, end="")
     if args.output:
