@@ -29,6 +29,45 @@ files.
 
 .. include:: pin_table_v2.rst
 
+Clocks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's trees have their own insertion delays. Each clock pin drives
+one root buffer beside it. Balance your tree to these figures, read as the
+table in section Clocks explains (sign-off's timer, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay to balance (ns)
+     - port registers off that mean, at most (ns)
+   * - core_clk
+     - slow, 1.08 V, 125 C
+     - 1.819
+     - 0.116
+   * - core_clk
+     - fast, 1.32 V, -40 C
+     - 0.816
+     - 0.053
+   * - hclk
+     - slow, 1.08 V, 125 C
+     - 0.903
+     - 0.026
+   * - hclk
+     - fast, 1.32 V, -40 C
+     - 0.391
+     - 0.029
+
+The constraint views count the port budgets from
+``g_lane[2].u_lane.prod_common_q[13]$_DFF_PP0_`` (core_clk, func),
+``u_sorter.best_cell[11]$_DFFE_PP0P_`` (core_clk, shift and bist) and
+``u_regs.best_score_q[6]$_DFFE_PN0P_`` (hclk). The static IR drop in the
+block is 0.077% on VDD and 0.064% on VSS, and the block takes 43.2 mW at
+the typical corner on the workload run, of which the spares take 85 nW of
+leakage.
+
 The pass-through's output registers (``dm_*``) also feed the decimator and
 stand near it, 804 to 1,078 um from the east pins. The flow's timing of the
 routed layout gives their worst path at the slow corner 3.08 ns of slack
