@@ -27,3 +27,17 @@ baltrum_acq_eco1,setup_slack_ns,0.724928
 baltrum_acq_eco1,synth_cells,55084
 baltrum_acq_eco1,timed_endpoints,58584
 baltrum_acq_eco1,wire_length_um,3.36652e+06
+baltrum_acq_v2,bench_nsss_latency_cycles,333477
+baltrum_acq_v2,cell_area_um2,901570
+baltrum_acq_v2,core_area_um2,3.44502e+06
+baltrum_acq_v2,die_area_um2,3.61241e+06
+baltrum_acq_v2,excepted_endpoints,15624
+baltrum_acq_v2,exceptions,26
+baltrum_acq_v2,hold_slack_ns,0.119574
+baltrum_acq_v2,max_delays_ns,99.9445
+baltrum_acq_v2,period_ns,8.695
+baltrum_acq_v2,power_mw,43.2086
+baltrum_acq_v2,setup_slack_ns,0.402598
+baltrum_acq_v2,synth_cells,55084
+baltrum_acq_v2,timed_endpoints,58555
+baltrum_acq_v2,wire_length_um,3.35234e+06
