@@ -208,3 +208,30 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 at global route
      - 0 (router)
      - 
+   * - :doc:`2026-12-26-release-2.0` (pass)
+     - 3a13171
+     - clean-checkout ``signoff run signoff/baltrum_acq_v2.toml --record``: SIGNOFF PASS
+     - +0.403 (sign-off)
+     - 0
+     - +0.120 (sign-off)
+     - 0 at global route, 0 after routing
+     - 0 (sign-off DRC)
+     - 901,570 (sign-off)
+   * - :doc:`2026-12-26-release-2.0` (pass)
+     - 5c456d0
+     - clean-checkout ``signoff run signoff/baltrum_acq_v2.toml --release``: SIGNOFF PASS, release true
+     - +0.403 (sign-off)
+     - 0
+     - +0.120 (sign-off)
+     - 0 at global route, 0 after routing
+     - 0 (sign-off DRC)
+     - 901,570 (sign-off)
+   * - :doc:`2026-12-26-release-2.0` (pass)
+     - ca465c2
+     - clean-checkout ``make signoff --record``: SIGNOFF PASS for releases 1.0, 1.1 and 2.0
+     - +0.725, +0.725, +0.403 (sign-off)
+     - 0
+     - +0.113, +0.113, +0.120 (sign-off)
+     - 0 at global route, 0 after routing
+     - 0 (sign-off DRC)
+     - 901,570 (sign-off, release 2.0)

@@ -10,154 +10,209 @@ frame-phase hypotheses at six timing combinations in five parallel lanes. An
 AHB-Lite register block reports the best two timing bins and the best four
 hypotheses, with an interrupt.
 
-Two releases stand. Release 1.0 is the block as frozen at RTL freeze.
-Release 1.1 is release 1.0 with ECO 1, a functional ECO made on its routed
-database: one AND gate lets the memories leave their BIST ports when
-`bist_mode` falls after a BIST, with no core reset. Take release 1.1.
+Three releases stand, all built from this checkout. Release 2.0 is the
+block for the next base-layer tape-out: release 1.1's function synthesized
+as a whole, every signal pin placed from a pin plan, and spare cells for
+metal-only changes. Release 1.1 is release 1.0 with ECO 1, a functional ECO
+made on its routed database, and release 1.0 is the block as frozen at RTL
+freeze. Take release 2.0 for a new top; release 1.1 serves a top that
+already holds release 1.0's abstract.
 
-<img src="runs/2026-12-25-final-layout.png" width="480" alt="routed layout">
+<img src="runs/2026-12-26-release-2.0-layout.png" width="480" alt="routed layout of release 2.0">
 
-The picture is the final routed block, from the clean-checkout sign-off
-run of commit 441e8e1 ([sign-off record](runs/2026-12-25-final-signoff.rst),
-[global route record](runs/2026-12-25-global-route.rst)). The bank column
-stands on the west edge with a band of wires east of it, the RE macros in
-the north-east corner and the delay line on the south edge.
+The picture is release 2.0's routed block (commit ca465c2,
+[release 2.0 record](runs/2026-12-26-release-2.0.rst)). The bank column
+stands on the west edge with the `fe_` pins at the height of u_bank2, the
+bus pins over the register block on the north edge, the `dm_` pins
+mid-way up the east edge and the test pins east of the delay line on the
+south edge.
 
-## Targets and results
+## Release 2.0: targets and results
 
-**Both releases are signed off.** For release 1.0, `make signoff` from a
-clean checkout of commit 441e8e1, with the lock folder beside it, rebuilt
-the block from the RTL and ended with `SIGNOFF PASS`, and its figures were
-written to `runs/signoff.csv` with `--record`. Figures below come from that
-run ([sign-off record](runs/2026-12-25-final-signoff.rst)) unless another
-run is named. The recorded `make signoff` of commit 383ab41, which signs off
-both releases, gave release 1.0 the same figures. Release 1.1's figures are
-under Release 1.1, and the release runs under each release.
+**Release 2.0 is signed off.** `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit ca465c2, with the lock folder beside it, rebuilt
+releases 1.0, 1.1 and 2.0 from the RTL, ran every own check on the three
+layouts and ended with `SIGNOFF PASS` at all three configurations
+([release 2.0 record](runs/2026-12-26-release-2.0.rst)). Figures below come
+from that run's sign-off of `signoff/baltrum_acq_v2.toml` unless another
+run is named; the same figures came from the sign-off of the same layout in
+the working tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup slack +0.725 ns, hold slack +0.113 ns; 63 of 63 slack items pass in func, shift and bist at the slow, typical and fast corners | sign-off, 441e8e1 |
-| NSSS latency | at most 345,000 cycles | 333,477 cycles (LANES 5) | sign-off goal, bench run `workload`, 441e8e1 |
-| outline | die area at most 3,612,500 um2 (53% utilization at RTL freeze) | 2383.20 x 1515.78 um, 3,612,407 um2 | sign-off goal, 441e8e1 |
-| pass-through latency | constant, at most 6 cycles | 5 cycles for every sample | bench run `passthrough`, 441e8e1 |
-| bit-exact results | against the reference model | all eleven bench runs pass on the RTL, and on the synthesized and final netlists from random and all-ones starts | sign-off `bench`, `gatesim`, 441e8e1 |
-| coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | sign-off `coverage`, 441e8e1 |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20; the five survivors have no effect at a port and are listed with their reasons | sign-off `mutants`, 441e8e1 |
-| size | at most 66,000 cells (twice the planned 33,000) | 55,026 cells at LANES 5 | sign-off `size`, 441e8e1 |
-| global route | no overflow | 0 gcells over; 0 router violations | [global route](runs/2026-12-25-global-route.rst), 441e8e1 |
-| slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | slice report, 441e8e1 |
-| static IR drop | within 3% per rail | VDD 0.058% (0.70 mV), VSS 0.056% (0.67 mV) | sign-off `ir`, 441e8e1 |
-| power | (reported) | 43.7 mW on the workload run at typical | sign-off `power`, 441e8e1 |
-| routing | Metal1 to Metal5, nothing on TopMetal2 | 0 violations, 0 antenna nets, TopMetal2 and TopVia2 empty | sign-off `routing`, `antenna`, own TopMetal2 check, 441e8e1 |
-| DRC and LVS | clean, no waiver | both pass | sign-off `drc`, `lvs`, 441e8e1 |
-| clock slew | 150 ps at typical on clock pins | 87.4 ps worst; 24 of 24 clock items pass | sign-off `clocks`, 441e8e1 |
-| timing exceptions | each with a reason, ending where it says | 26 exceptions over 15,624 of 58,555 timed endpoints; 0 endpoints outside their reason's class in any mode | sign-off `exceptions`, own exception report, 441e8e1 |
-| scan shift | every chain shifts | 9 chains (8 x 650 flops on core_clk, 448 on hclk) shift at their lengths | own scan shift simulation, 441e8e1 |
-| scan capture | (none set) | 8 random loads captured in both domains match the fault-free response; stuck-at 0 on bin sum bit 20 and on lane 0's clock-gate enable change it | own scan capture simulation, [scan capture](runs/2026-12-25-scan-capture.rst), 441e8e1 |
-| hand-off views | Liberty agrees with the block at its ports | 28 of 28 port figures within 10 ps at slow and fast | own view check, [views](runs/2026-12-25-views.rst), 441e8e1 |
+| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup slack +0.403 ns, hold slack +0.120 ns; 63 of 63 slack items pass in func, shift and bist at slow, typical and fast | sign-off, ca465c2 |
+| function | release 1.1's: the RTL and bench with ECO 1's patches, synthesized as a whole | twelve bench runs pass on the patched RTL, and on the synthesized and final netlists from three random starts and all ones | sign-off `bench`, `gatesim`, ca465c2 |
+| equivalence | final netlist equal to the synthesis and to the patched RTL, scan_en held low only for the inserted scan ports | both pass; 64 random runs of 20,000 cycles show no difference from the RTL | sign-off `equiv`, `rtl`, ca465c2 |
+| NSSS latency | at most 345,000 cycles | 333,477 cycles (LANES 5) | sign-off goal, bench run `workload`, ca465c2 |
+| outline | die area at most 3,612,500 um2 | 2383.20 x 1515.78 um, 3,612,407 um2, as release 1.0 | sign-off goal, ca465c2 |
+| size | at most 66,000 cells (twice the planned 33,000) | 55,084 cells by synthesis; 62,700 placed, 62,219 without the 481 spares | sign-off `size`, spare report, ca465c2 |
+| pins | every signal pin from the pin plan, each bus in bit order at one pitch on one layer | 165 of 165; floorplan check passes, and fails on a copy with two bits swapped | floorplan check, CI, [pin plan record](runs/2026-12-26-pin-plan.rst), ca465c2 |
+| east output registers | distance stated, 3.5 ns output budget met | 804 to 1,078 um from the pins; worst `dm_*` path +3.08 ns at slow (flow's timer) and every port budget passes | pin table, sign-off `slack`, ca465c2 |
+| spare cells | clusters on a grid from the metal-only wire budget, about 1% of the cells | 37 clusters of 13 cells on a 250 um grid, 481 cells (0.77%); nearest spare within 316 to 359 um of every logic cell outside the blockages | spare report, [spares record](runs/2026-12-26-spares.rst), ca465c2 |
+| spares in power | never switch | 0 internal and switching power, 85 nW leakage of 43.21 mW | `make spare-power`, ca465c2 |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | sign-off `coverage`, ca465c2 |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | sign-off `mutants`, ca465c2 |
+| global route | no overflow | 0 gcells over; 0 router violations | flow, ca465c2 |
+| slice placement | every scripted register within 5 um, in bit order | 828 registers, worst 0.00 um, none out of order, after routing | slice report, ca465c2 |
+| static IR drop | within 3% per rail | VDD 0.077% (0.92 mV), VSS 0.064% (0.77 mV) | sign-off `ir`, ca465c2 |
+| power | (reported) | 43.21 mW on the workload run at typical | sign-off `power`, ca465c2 |
+| routing | Metal1 to Metal5, nothing on TopMetal2 | 0 violations, 0 antenna nets, TopMetal2 and TopVia2 empty | sign-off `routing`, `antenna`, own TopMetal2 check, ca465c2 |
+| DRC and LVS | clean, no waiver | both pass | sign-off `drc`, `lvs`, ca465c2 |
+| clock slew | 150 ps at typical on clock pins | 80.7 ps worst; 24 of 24 clock items pass | sign-off `clocks`, ca465c2 |
+| timing exceptions | each with a reason, ending where it says | 26 exceptions over 15,624 of 58,555 timed endpoints; 0 outside their class in any mode | sign-off `exceptions`, own exception report, ca465c2 |
+| scan | every chain shifts; capture matches the placed netlist | 9 chains (8 x 650 on core_clk, 448 on hclk) shift; 8 random loads match the placed netlist; 3 planted faults change the response | own scan shift and capture simulations, ca465c2 |
+| four-state check | no control output unknown after reset | passes on the patched RTL | own four-state check, ca465c2 |
+| hand-off views | Liberty agrees with the block at its ports; new abstract | 28 of 28 within 10 ps (hclk's least period 7.8 ps longer at slow); abstract differs from release 1.0's | `make check-v2-views`, ca465c2 |
+| CI | about 20 minutes | 17 steps pass in 11.7 minutes on a clean clone with an empty HOME, beside two sign-off runs | `.ci/run`, 50df583 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model
-and its vectors; the full RTL at LANES 5, which is frozen; the testbench with
-eleven runs; constraints of the three modes, with scan capture timed in the
-shift mode; synthesis; floorplan, power grid, scan swap and stitching, slice
-placement, placement, clock trees, global routing with no overflow, detailed
-routing, antenna repair, ECO repair, extraction, GDS and the hand-off views;
-the project's own checks (scan shift and scan capture through all nine
-chains, planted capture faults, four-state check of the control outputs,
-slice report, clock report, TopMetal2 check, exception report, view check,
-constraint and floorplan checks); and every sign-off check. ECO 1 and
-release 1.1 are closed: the patched RTL and bench, the ECO on the routed
-database, its views with the release's abstract, the project's own checks on
-its layout, and its sign-off configuration. `signoff/` has no pending list.
+Closed: the specification, interface and review table (with the four rows
+of the release 2.0 review); the reference model and its vectors; the RTL at
+LANES 5, frozen, with ECO 1's change as a patch; the testbench with twelve
+runs; constraints of the three modes; synthesis of both RTLs; release 1.0's
+layout and ECO 1 on it; release 2.0's layout with its pin plan, spare cells
+and clock roots, from floorplan to GDS; the hand-off views of all three
+releases; the project's own checks on all three layouts (scan shift and
+capture through all nine chains, planted capture faults, four-state check,
+slice, clock and exception reports, TopMetal2, view check, constraint and
+floorplan checks, and for release 2.0 the pin and spare checks); and every
+sign-off check of the three configurations. `signoff/` has no pending list.
 
 Open, and not covered by a sign-off check:
 
-- No ATPG pattern set and no fault coverage figure exist. The capture
-  simulation runs eight random loads, and planted faults show only that the
-  bin adder's observation registers and a lane's clock-gate enable are seen.
+- No ATPG pattern set and no fault coverage figure exist for any release.
+  The capture simulation runs eight random loads, and planted faults show
+  only that the bin adder's observation registers and a lane's clock-gate
+  enable are seen.
+- No metal-only change has been made with release 2.0's spares. The grid
+  pitch rests on a derivation (a wire of 256 um each way within release
+  1.0's worst setup slack), and the spare report measures distances, not a
+  change. Cells in the bank channels, where no spare may stand, are up to
+  about 1,000 um from the nearest spare, and cells outside the blockages up to
+  359 um.
+- Release 2.0's pin table traces port registers through six levels of
+  logic only, so the clock and reset pins, `scan_en`, the unread inputs and
+  `scan_out[2]` have no register distance in it.
 - Release 1.0 parts only: after a BIST the core must be reset before a
   search or sweep, since lowering `bist_mode` alone leaves the memories on
-  their BIST ports and a search then reads wrong data. The `bist_release`
-  bench run fails so on the release 1.0 RTL and final netlist. The interface
-  specification and the integration notes keep the rule for those parts.
-  For release 1.1 parts this is closed by ECO 1.
-- In release 1.1 the new gate's second input is the BIST clock gate's test
-  enable (`scan_en | bist_mode`), which equals `bist_mode` whenever the
-  chains do not shift. While they shift, the memories' BIST enable follows
-  the register, as in release 1.0. The ECO record gives the reason.
-- Weaknesses of ECO 1's own checks, each in its record: the capture
-  comparison excuses all 465 memory read flops that the new gate reaches,
-  so a broken capture path into one of them would pass it; `bist_release`
-  starts its search five cycles after `bist_mode` falls, so the handover in
-  the same cycle is not probed, and it never sees a failing BIST; the ECO
-  stage would stop on a timing miss through the new gate rather than
-  repair it, and no repair was needed; timed endpoints rose by 29 with the
-  ECO, for a cause not traced.
-- Five mutants survive, none with an effect at a port; the bench may not
-  look inside the design (see the sign-off record).
-- The Liberty view gives hclk's least period 8.5 ps longer than the block's
-  own timing, on the safe side; the view check allows 10 ps.
+  their BIST ports. The interface specification and the integration notes
+  keep the rule for those parts. Releases 1.1 and 2.0 are free of it.
+- In release 1.1 the ECO gate's second input is the BIST clock gate's test
+  enable (`scan_en | bist_mode`), so while the chains shift the memories'
+  BIST enable follows the register, as in release 1.0. Release 2.0 has the
+  RTL's `bist_en & bist_mode` in every mode. The weaknesses of ECO 1's own
+  checks are listed in its record: the capture comparison excuses 465
+  flops, `bist_release` does not probe the same-cycle handover or a
+  failing BIST, the ECO stage stops rather than repairs on a timing miss,
+  and the rise of 29 timed endpoints was not traced.
+- Five mutants survive in every release (4 of 30, and 1 of 20 in control
+  logic), the same five that release 1.0's sign-off record traces to no
+  effect at a port; the bench may not look inside the design.
+- The Liberty views give hclk's least period up to 8.5 ps (release 1.0 and
+  1.1) and 7.8 ps (release 2.0) longer than the block's own timing, on the
+  safe side; the view check allows 10 ps. Release 2.0 needed a root buffer
+  on each clock pin for that (see the spares record).
+- The release runs skip the kit's extra DRC rules for a block of this size;
+  they passed in the recorded runs. No run checks density.
+
+## Release 2.0
+
+Release 2.0 runs release 1.0's stage scripts and settings in `build/v2/`
+on the synthesis of ECO 1's patched RTL (`build/eco/synth/`), so no ECO gate
+is carried and the memory BIST enable is `bist_en & bist_mode` in every
+mode. The outline, macro placement, power grid, slice placement,
+constraints and modes are release 1.0's. Three things differ, each derived
+in the specification (section Release 2.0) and set in `flow/settings_v2.mk`
+and `flow/release2.mk`:
+
+- Pins. `flow/pins_v2.tcl` places every signal pin from the pin plan
+  (`flow/pin_plan_v2.txt`): each bus one contiguous group in bit order, at
+  one pitch, on one layer, at positions computed from the outline, the
+  macros and the track grid ([pin plan record](runs/2026-12-26-pin-plan.rst)).
+  The floorplan check holds release 2.0's DEFs to the plan and release 1.0's
+  to their edge and layer rules.
+- Spare cells. `flow/spares.tcl` puts 37 clusters of 13 cells (two
+  inverters, NAND2, NOR2, AND2, OR2, XOR2, MUX2, a drive-4 buffer, a scan
+  flop held in reset and three tie cells) on a 250 um grid between global
+  and detailed placement, clear of the channels, the wire band, the blocked
+  rows and the slice rows ([spares record](runs/2026-12-26-spares.rst)).
+- Clock roots. `flow/clock_root.tcl` gives each clock pin one root buffer
+  after the clock tree stage, as release 1.0's trees have, which keeps the
+  Liberty view's least hclk period within 10 ps of the block's own timing.
+
+`signoff/baltrum_acq_v2.toml` signs release 2.0 off with the locked limits
+(`signoff/baltrum_acq_v2.limits.toml`), on the patched RTL and bench
+(`design_v2.json`). `make v2-place` and `make v2-route` build it,
+`make v2-views` writes its views into `build/v2/views/` (the top must take
+them as a whole, since the abstract is new), and `make v2-layout-checks`
+runs every own check of release 1.0 on its layout, with the pin table and
+the spare report. The integration notes give its pin table and spare report
+([doc/integration.rst](doc/integration.rst), section Release 2.0).
+
+Release 2.0 is commit 5c456d0, which adds release 2.0's recorded figures
+to `runs/signoff.csv`. On a fresh clone of it, with the lock folder beside
+it, `make v2-route` and then `signoff run signoff/baltrum_acq_v2.toml
+--release` ended with `SIGNOFF PASS`, with every release bar met, the
+recorded figures matched and nothing open
+([release 2.0 record](runs/2026-12-26-release-2.0.rst)). Its final DEF has
+sha256 45f59147..., the same in every clone that built it. The release run
+skips the kit's extra DRC rules for a block of this size, and no run checks
+density; the extra rules passed in the recorded runs. Later commits change
+documents and records only.
 
 ## Release 1.1 (ECO 1)
 
-Release 1.1 is release 1.0 with ECO 1 ([ECO record](runs/2026-12-26-eco1.rst)).
-After a BIST, lowering `bist_mode` now hands the memories back to their
-functional ports at once, and a search or sweep can follow with no core
-reset (interface specification, section BIST). The RTL and testbench of
-release 1.0 stay frozen. The fix is `eco/eco1_rtl.patch` and its test is
+Release 1.1 is release 1.0 with ECO 1 ([ECO record](runs/2026-12-26-eco1.rst)),
+for a top that already holds release 1.0's abstract. After a BIST, lowering
+`bist_mode` hands the memories back to their functional ports at once, and
+a search or sweep can follow with no core reset (interface specification,
+section BIST). The fix is `eco/eco1_rtl.patch` and its test
 `eco/eco1_tb.patch`, which `make eco` applies to copies in `build/eco/`.
-The patched RTL is synthesized as the ECO's reference, and
-`scripts/eco_diff.py` finds its difference from the release's synthesis by
-value and writes it as layout commands. `flow/eco1.tcl` makes that change
-on the release's routed database as `make` rebuilds it: one AND2 in place of
-filler cells beside the BIST controller's clock gate, and four nets routed
-again. No cell of the release moved or went. The block has no spare cells,
-so the ECO changes the base layers. `signoff/baltrum_acq_eco1.toml` signs it
-off with the specification's limits under the ECO's name, a `[frozen]` table
-against the release's final DEF and goals on the changed figures.
+`scripts/eco_diff.py` finds the difference of the patched synthesis by value
+and `flow/eco1.tcl` makes it on release 1.0's routed database: one AND2 in
+place of filler beside the BIST controller's clock gate and four nets routed
+again, with no cell moved or removed. The abstract equals release 1.0's byte
+for byte. `signoff/baltrum_acq_eco1.toml` signs it off with a `[frozen]`
+table against release 1.0's final DEF and goals on the changed figures.
 
-Figures of release 1.1 come from the `make signoff SIGNOFF_FLAGS=--record`
-run of a clean checkout of commit 383ab41, with the lock folder beside it
-([ECO record](runs/2026-12-26-eco1.rst),
-[release 1.1 record](runs/2026-12-26-release-1.1.rst)). The same run signed
-off release 1.0 again with the figures of its table below.
+| figure | goal or limit | measured |
+|---|---|---|
+| cells added, removed, moved; nets rerouted | at most 1, 0, 0; 4 | 1, 0, 0; 4 |
+| clock at slow with 5% OCV, hold also at fast | no negative slack | setup +0.725 ns, hold +0.113 ns |
+| hand-off views | abstract equal to release 1.0's; Liberty within 10 ps | equal; 28 of 28 |
+| final DEF | rebuilt from the checkout | sha256 ec991f0c... |
 
-| target | specification or goal | measured | run |
-|---|---|---|---|
-| function | the patched specification; the eleven release runs unchanged | twelve bench runs pass on the patched RTL, and on its synthesized and the ECO's final netlist from random and all-ones starts; `bist_release` fails on release 1.0's RTL and netlist | sign-off `bench`, `gatesim`, 383ab41; [bench record](runs/2026-12-26-eco1-bench.rst) |
-| equivalence | final netlist equal to the synthesized patched RTL, and to the patched RTL | both pass | sign-off `equiv`, `rtl`, 383ab41 |
-| frozen layout | pins, pin order, outline, placement and clock trees of release 1.0 | unchanged | sign-off `frozen`, 383ab41 |
-| cells added, removed, moved | at most 1, 0, 0 (one AND2) | 1, 0, 0; none resized | sign-off `frozen`, goals, 383ab41 |
-| nets rerouted | at most 4 (derived in the ECO record) | 4 | sign-off `frozen`, goal, 383ab41 |
-| clock | 115 MHz at slow with 5% OCV, hold also at fast | setup slack +0.725 ns, hold slack +0.113 ns; 63 of 63 slack items pass | sign-off, 383ab41 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 98.8% and 97.7%; 26 of 30 and 19 of 20 | sign-off `coverage`, `mutants`, 383ab41 |
-| DRC, LVS, IR | clean, no waiver; within 3% | both pass; VDD 0.058% | sign-off `drc`, `lvs`, `ir`, 383ab41 |
-| abstract | equal to release 1.0's | equal, byte for byte | `make eco-views`, 383ab41 |
-| hand-off views | Liberty agrees with the block at its ports | 28 of 28 within 10 ps | `make check-eco-views`, 383ab41 |
-| scan capture | responses differ from release 1.0's placed netlist only in flops that the change reaches | 465 flops may differ; 35 bits of 16 did, none outside | `make scan-capture-eco`, 383ab41 |
-
-Release 1.1 is commit acd14bb, which adds those recorded figures
-([release 1.1 record](runs/2026-12-26-release-1.1.rst)). On a fresh clone
-of it, with the lock folder beside it, `signoff run
-signoff/baltrum_acq_eco1.toml --release` ended with `SIGNOFF PASS`, with
-every release bar met, the recorded figures matched and nothing open. The
-release run skips the kit's extra DRC rules for a block of this size, and
-no run checks density; the extra rules passed in the recorded run. Later
-commits change documents and records only. Take release 1.1's views from
+The recorded `make signoff` of commit 383ab41 gave these figures and ended
+with `SIGNOFF PASS`, and the release run of commit acd14bb ended with
+`SIGNOFF PASS`, release true ([release 1.1 record](runs/2026-12-26-release-1.1.rst)).
+The recorded run of release 2.0 (ca465c2) rebuilt the ECO to the same
+final DEF and signed it off again. Take release 1.1's views from
 `make eco-views`.
 
 ## Release 1.0
 
-Release 1.0 is commit 068e700 ([release record](runs/2026-12-25-release.rst)).
-On fresh clones of it, with the lock folder beside them, `make signoff`
-ended with `SIGNOFF PASS` (31 passed, the recorded figures matched) and
-`make signoff SIGNOFF_FLAGS=--release`, which runs
-`signoff run signoff/baltrum_acq.toml --release`, ended with `SIGNOFF PASS`
-with every release bar met and nothing open in sign-off. Later commits
-change documents and records only. `make views` builds what the modem top
-takes, and [doc/integration.rst](doc/integration.rst) tells how to take it.
+Release 1.0 is commit 068e700, the block as frozen at RTL freeze
+([release record](runs/2026-12-25-release.rst),
+[sign-off record](runs/2026-12-25-final-signoff.rst)). Its release run ended
+with `SIGNOFF PASS`, release true. Its parts need a core reset after a BIST
+(see the open items). The figures below come from the sign-off run of
+commit 441e8e1, and the recorded runs of commits 383ab41 and ca465c2
+rebuilt the same final DEF (sha256 c5f438eb...).
+
+| target | specification | measured |
+|---|---|---|
+| clock | 115 MHz at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup +0.725 ns, hold +0.113 ns in func, shift and bist at slow, typical and fast |
+| NSSS latency | at most 345,000 cycles | 333,477 cycles (LANES 5) |
+| outline | die area at most 3,612,500 um2 | 2383.20 x 1515.78 um, 3,612,407 um2 |
+| size | at most 66,000 cells | 55,026 cells |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 98.8% and 97.7%; 26 of 30 and 19 of 20 |
+| IR drop, power | within 3% per rail; reported | VDD 0.058%, VSS 0.056%; 43.7 mW at typical |
+| DRC, LVS, routing | clean, no waiver; Metal1 to Metal5 | pass; 0 violations, TopMetal2 empty |
+| hand-off views | Liberty agrees with the block at its ports | 28 of 28 within 10 ps |
+
+`make views` builds release 1.0's views into `build/views/`, and
+[doc/integration.rst](doc/integration.rst) tells how to take them.
 
 ## RTL freeze
 
@@ -172,12 +227,16 @@ utilization, with every flop at its scan-flop area, this gives the core of
 The test command is `make check`. It runs the model's tests, rebuilds the
 test vectors and compares them, runs the sign-off command's function checks
 (lock, design, bench, coverage and mutants), the function checks of ECO 1's
-configuration (lock, design and bench on the patched copies), the
-four-state check, the flow
-through detailed placement with its constraint checks in every mode, the
-equivalence check of the placed netlist, the scan shift simulation, an early
-sign-off run on the placed design and the floorplan check. `.ci/run` installs
-pytest and numpy and calls it.
+and release 2.0's configurations (lock, design and bench on the patched
+copies), the four-state check, release 1.0's flow through detailed placement
+with its constraint checks in every mode, the equivalence check of the placed
+netlist, the scan shift simulation, an early sign-off run on the placed
+design and the floorplan check. For release 2.0 it runs the flow through the
+spares to detailed placement with its constraint and floorplan checks, the
+pin check on a copy with two bits swapped (which must fail), the
+equivalence of the placed netlist with the patched RTL, the scan shift
+simulation and an early sign-off run. `.ci/run` installs pytest and numpy
+and calls it.
 
 | target | what it does |
 |---|---|
@@ -194,13 +253,19 @@ pytest and numpy and calls it.
 | `make eco` | ECO 1 in `build/eco/`: the patched copies of `rtl/` and `tb/`, their synthesis, the layout commands, the ECO on the release's routed database, finish, GDS and a picture of the changed area |
 | `make eco-views`, `make check-eco-views` | release 1.1's hand-off views in `build/eco/views/`, with the abstract compared to release 1.0's, and their check |
 | `make layout-checks` | the project's own checks of a finished layout (`LAYOUT_DIR`, default `build/pnr`; `build/eco` for the ECO): slice, clock and exception reports, TopMetal2, scan shift and planted capture faults |
-| `make signoff` | release 1.0 and then ECO 1 from the RTL, the views and the project's own checks of both layouts, then `signoff run` on both configurations (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make v2-place`, `make v2-route` | release 2.0 in `build/v2/`: floorplan, its pins, slices, placement, spares, clock trees and roots, routing, extraction, GDS and pictures |
+| `make v2-views`, `make check-v2-views` | release 2.0's hand-off views in `build/v2/views/`, with the abstract required to differ from release 1.0's, and their check |
+| `make v2-layout-checks` | every own check of release 1.0 on release 2.0's layout with its own chains and placed netlist, the floorplan check with the pin plan and spares, the pin table and the spare report |
+| `make ci-flow-v2`, `make check-pin-swap-v2`, `make equivalence-placed-v2` | release 2.0's CI flow through detailed placement with its checks, the pin check on a swapped copy, and the equivalence of its placed netlist with the patched RTL |
+| `make port-nets` | port-net wire lengths, overflow and port slacks of both releases at global route |
+| `make pin-table`, `make spare-report`, `make spare-power`, `make doc-tables` | release 2.0's pin table and spare report, the spares' share of the sign-off power, and their copies in `doc/` |
+| `make signoff` | releases 1.0, 1.1 and 2.0 from the RTL, their views and the project's own checks of all three layouts, then `signoff run` on the three configurations one after another (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make check` | the landing checks |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
-when the content of its inputs changes. From the floorplan to the GDS the
-flow takes about 3 minutes at 4 threads and the ECO under a minute, and
-`make signoff` about 100 minutes, most of it in the two runs' DRC decks.
+when the content of its inputs changes. From the floorplan to the GDS each
+release's flow takes about 3 minutes at 4 threads and the ECO under a minute,
+and `make signoff` about 150 minutes, most of it in the three runs' DRC decks.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
