@@ -48,8 +48,8 @@ the working tree.
 | size | at most 66,000 cells (twice the planned 33,000) | 55,084 cells by synthesis; 62,700 placed, 62,219 without the 481 spares | sign-off `size`, spare report, ca465c2 |
 | pins | every signal pin from the pin plan, each bus in bit order at one pitch on one layer | 165 of 165; floorplan check passes, and fails on a copy with two bits swapped | floorplan check, CI, [pin plan record](runs/2026-12-26-pin-plan.rst), ca465c2 |
 | east output registers | distance stated, 3.5 ns output budget met | 804 to 1,078 um from the pins; worst `dm_*` path +3.08 ns at slow (flow's timer) and every port budget passes | pin table, sign-off `slack`, ca465c2 |
-| spare cells | clusters on a grid from the metal-only wire budget, about 1% of the cells | 37 clusters of 13 cells on a 250 um grid, 481 cells (0.77%); nearest spare within 316 to 359 um of every logic cell outside the blockages | spare report, [spares record](runs/2026-12-26-spares.rst), ca465c2 |
-| spares in power | never switch | 0 internal and switching power, 85 nW leakage of 43.21 mW | `make spare-power`, ca465c2 |
+| spare cells | clusters on a grid from the metal-only wire budget, about 1% of the cells | 37 clusters of 13 cells on a 250 um grid, 481 cells (0.77%); every logic cell outside the blockages within 316 to 359 um of a spare of each type | spare report, [spares record](runs/2026-12-26-spares.rst), ca465c2 |
+| spares in power | never switch | 0 internal and switching power, 85 nW leakage of 43.21 mW | `make spare-power` on the power table of the ca465c2 sign-off |
 | coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | sign-off `coverage`, ca465c2 |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | sign-off `mutants`, ca465c2 |
 | global route | no overflow | 0 gcells over; 0 router violations | flow, ca465c2 |
