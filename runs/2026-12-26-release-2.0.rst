@@ -61,8 +61,8 @@ Release 1.0's and ECO 1's are the hashes of their releases. Release 2.0's
 final DEF was the same in all three clones and in the working tree.
 
 CI (``.ci/run``, which runs ``make check``) passed its 17 steps on a clean
-clone of commit 50df583 with an empty HOME in 11.7 minutes, while two
-sign-off runs shared the machine.
+clone of commit daca2f6 with an empty HOME in 6.7 minutes, and on commit
+50df583 in 11.7 minutes while two sign-off runs shared the machine.
 
 Figures
 -------

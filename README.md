@@ -63,7 +63,7 @@ the working tree.
 | scan | every chain shifts; capture matches the placed netlist | 9 chains (8 x 650 on core_clk, 448 on hclk) shift; 8 random loads match the placed netlist; 3 planted faults change the response | own scan shift and capture simulations, ca465c2 |
 | four-state check | no control output unknown after reset | passes on the patched RTL | own four-state check, ca465c2 |
 | hand-off views | Liberty agrees with the block at its ports; new abstract | 28 of 28 within 10 ps (hclk's least period 7.8 ps longer at slow); abstract differs from release 1.0's | `make check-v2-views`, ca465c2 |
-| CI | about 20 minutes | 17 steps pass in 11.7 minutes on a clean clone with an empty HOME, beside two sign-off runs | `.ci/run`, 50df583 |
+| CI | about 20 minutes | 17 steps pass in 6.7 minutes on a clean clone with an empty HOME (11.7 minutes on 50df583 beside two sign-off runs) | `.ci/run`, daca2f6 |
 
 ## What is closed and what is open
 
