@@ -76,3 +76,9 @@ ECO_SYNTH_DIR ?= build/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/baltrum_acq.v
 $(ECO_SYNTH_NETLIST): build/eco/sources.stamp $(SDC_FILES) tools/synth.tcl
 	$(SYNTH_TOOL) tools/synth.tcl LANES=$(LANES) RTL=build/eco/rtl OUT=$(ECO_SYNTH_DIR) THREADS=$(TOOL_THREADS)
+
+# Synthesize ECO 2's patched copy of the RTL as its equivalence reference
+ECO2_SYNTH_DIR ?= build/eco2/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/baltrum_acq.v
+$(ECO2_SYNTH_NETLIST): build/eco2/sources.stamp $(SDC_FILES) tools/synth.tcl
+	$(SYNTH_TOOL) tools/synth.tcl LANES=$(LANES) RTL=build/eco2/rtl OUT=$(ECO2_SYNTH_DIR) THREADS=$(TOOL_THREADS)
