@@ -3,7 +3,6 @@
 
 import argparse
 import itertools
-import math
 import os
 import re
 import sys
@@ -14,10 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_diff as base  # noqa: E402
 from bdd import BDD  # noqa: E402
 
-EXACT_LIMIT = 20
 FANOUT_LIMIT = 8
-SCAN_PINS = {"SCD", "SCE"}
-FLOP_PINS = {"D", "CLK", "RESET_B", "SCD", "SCE"}
 
 
 def log(message):
@@ -74,45 +70,6 @@ def support(design, net, limit=10 ** 6):
         if len(found) > limit:
             return None
     return found
-
-
-# Values of every source for an exhaustive pattern set over a support
-def exhaustive(keys):
-    count = len(keys)
-    size = 1 << count
-    index = np.arange(size, dtype=np.uint32)
-    return {key: ((index >> bit) & 1).astype(bool) for bit, key in enumerate(sorted(keys))}
-
-
-def evaluate_cone(design, net, patterns, cache):
-    if net in cache:
-        return cache[net]
-    size = len(next(iter(patterns.values()))) if patterns else 1
-    if net in design.holds:
-        value = np.full(size, bool(design.holds[net]))
-    elif net in ("1'b0", "1'h0"):
-        value = np.zeros(size, bool)
-    elif net in ("1'b1", "1'h1"):
-        value = np.ones(size, bool)
-    else:
-        key = source_key(design, net)
-        if key is None:
-            value = np.zeros(size, bool)
-        elif key == "gate":
-            name, pin = design.driver[net]
-            cell, pins = design.instances[name]
-            outputs = design.combinational[name]
-            inputs = {p: evaluate_cone(design, n, patterns, cache) for p, n in pins.items() if p not in outputs}
-            names, function = design.function(cell, pin)
-            value = np.asarray(function(inputs), dtype=bool)
-            if value.shape != (size,):
-                value = np.broadcast_to(value, (size,)).copy()
-        else:
-            value = patterns[key[0]]
-            if key[1]:
-                value = ~value
-    cache[net] = value
-    return value
 
 
 def read_components(path):
@@ -196,23 +153,6 @@ def parse_function(text):
     return tree
 
 
-# Rewrite a tree into the spare cells' primitives: inv, nand2, nor2, and2, or2, xor2
-def primitives(tree):
-    if isinstance(tree, str):
-        return tree
-    if tree[0] == "not":
-        inner = tree[1]
-        if isinstance(inner, tuple) and inner[0] == "not":
-            return primitives(inner[1])
-        if isinstance(inner, tuple) and inner[0] == "and":
-            return ("nand2", primitives(inner[1]), primitives(inner[2]))
-        if isinstance(inner, tuple) and inner[0] == "or":
-            return ("nor2", primitives(inner[1]), primitives(inner[2]))
-        return ("inv", primitives(inner))
-    kind = {"and": "and2", "or": "or2", "xor": "xor2"}[tree[0]]
-    return (kind, primitives(tree[1]), primitives(tree[2]))
-
-
 def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
@@ -265,6 +205,8 @@ def main():
     parser.add_argument("--chain", type=int, required=True, help="scan chain that takes the new registers")
     parser.add_argument("--long-tap", type=float, default=400.0, help="um beyond which a tap gets a buffer")
     parser.add_argument("--clock-tap", type=float, default=300.0, help="longest clock tap to a spare flop, um")
+    parser.add_argument("--tap-stub", type=float, default=150.0,
+                        help="um beyond which a tap of an existing net starts at the spare buffer nearest its driver")
     parser.add_argument("--commands", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", required=True, help="list of the spare cells used")
@@ -800,17 +742,25 @@ def main():
     new_drivers = {}
     buffer_count = [0]
 
-    def feed(source_net, cell, pin, what):
-        """run a net to a spare input, with drive-4 spares along a long way"""
+    def feed(source_net, cell, pin, what, stub=None):
+        """run a net to a spare input, with drive-4 spares along a long way; a tap of a net that other paths use
+        first goes to the spare buffer nearest its driver, so that they see a short stub"""
         start = driver_point(source_net)
         end = position(cell)
         net = source_net
         point = start
-        while distance(point, end) > args.long_tap:
-            choices = sorted((distance(position(b), end), b) for cluster in clusters
-                             for b in spares[cluster].get("buf", []) if b not in taken
-                             and distance(position(b), point) <= 1.2 * args.long_tap
-                             and distance(position(b), end) < distance(point, end) - 50)
+        first = stub is not None and distance(start, end) > stub
+        while first or distance(point, end) > args.long_tap:
+            if first:
+                choices = sorted((distance(position(b), start), b) for cluster in clusters
+                                 for b in spares[cluster].get("buf", []) if b not in taken
+                                 and distance(position(b), start) < distance(start, end))
+                first = False
+            else:
+                choices = sorted((distance(position(b), end), b) for cluster in clusters
+                                 for b in spares[cluster].get("buf", []) if b not in taken
+                                 and distance(position(b), point) <= 1.2 * args.long_tap
+                                 and distance(position(b), end) < distance(point, end) - 50)
             if not choices:
                 break
             buffer = choices[0][1]
@@ -845,7 +795,7 @@ def main():
         if not choices:
             fail(f"no layout net with room carries {what}")
         choices.sort()
-        feed(choices[0][1], cell, pin, what)
+        feed(choices[0][1], cell, pin, what, stub=args.tap_stub)
 
     flop_nets = {}
     for name, cell in flops.items():
@@ -871,9 +821,6 @@ def main():
             drive(net, cell, pin)
             new_drivers[net] = cell
 
-    for name, cell in flops.items():
-        for pin in ("Q", "Q_N"):
-            pass
     out_pin = {"and2": "X", "or2": "X", "xor2": "X", "inv": "Y", "mux_and": "X"}
     in_pins = {"and2": ["A", "B"], "or2": ["A", "B"], "xor2": ["A", "B"], "inv": ["A"], "mux_and": ["S", "A1"]}
     # the old drivers move onto new nets, and the final gates take over their nets
@@ -991,17 +938,23 @@ def main():
         nearest_with_room(scan_nets, cell, "SCE", "scan enable")
 
     # Scan: the new registers join the chain between two neighbours, in the order of their data
+    def scan_tree(root):
+        nets = [root]
+        for net in nets:
+            for name, pin in layout.loads.get(net, []):
+                if name and name in layout.combinational and (is_buffer(name) or is_inverter(name)):
+                    nets.extend(layout.combinational[name].values())
+        return nets
+
     chain = []
     net = f"scan_in[{args.chain}]"
     seen_chain = set()
     while True:
         nxt = None
-        for member in buffer_tree(net):
+        for member in scan_tree(net):
             for name, pin in layout.loads.get(member, []):
                 if name and pin == "SCD":
                     nxt = (name, member)
-                elif not name and member.startswith("scan_out"):
-                    pass
         if nxt is None or nxt[0] in seen_chain:
             break
         seen_chain.add(nxt[0])
@@ -1018,9 +971,7 @@ def main():
     after, after_net = chain[index]
     before, before_net = chain[index + 1]
     order = []
-    for name in sorted(added, key=lambda n: (-depth[n], data[n], n)):
-        pass
-    # follow each data path from its first stage, done chain after fail chain
+    # follow each data path from its first stage, in name order
     firsts = [n for n in added if data[n].split("/")[0] not in added]
     for first in sorted(firsts, key=lambda n: n):
         member = first
@@ -1109,7 +1060,6 @@ def main():
     rebuilt_sinks = layout.sinks(rebuilt_values)
     differ = []
     compared = 0
-    renamed = {flops.get(name, name): name for name in flops}
     for key, value in new_sinks.items():
         if key[0] in added or (key[0] == "" and key[1].startswith("scan_out")):
             continue
