@@ -97,10 +97,88 @@ foreach name $touched {
 }
 puts "eco: [llength $touched] nets to route"
 global_route -end_incremental
+
+# Route the touched nets and nothing else
+# The router moves a neighbour's wires where they block a spare's pins. Each round holds the nets that the round
+# before moved: their wires become routing obstructions and they leave the routing, and the round is taken back
+# and routed again. The held nets keep their original wiring in the written layout (scripts/eco_splice.py).
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set walker [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set boxes {}
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    set box [$shape getBox]
+    lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $boxes
+}
+proc hold_net {net} {
+  set obstructions {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "eco: held net [$net getName] has no wire"
+  }
+  set walker [odb::dbWireShapeItr]
+  $walker begin $wire
+  set shape [odb::dbShape]
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      foreach box [[$shape getTechVia] getBoxes] {
+        lappend obstructions [odb::dbObstruction_create $::block [$box getTechLayer] [expr {$x + [$box xMin]}] \
+          [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      set box [$shape getBox]
+      lappend obstructions [odb::dbObstruction_create $::block [$shape getTechLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax]]
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $obstructions
+}
+set signatures {}
+foreach net [$block getNets] {
+  if {[lsearch -exact $touched [string map {\\ {}} [$net getName]]] < 0 && ![$net isSpecial]} {
+    dict set signatures [$net getName] [wire_signature $net]
+  }
+}
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
 set report $::env(STAGE_DIR)/eco.drc.rpt
-detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
+set held {}
+for {set round 1} {1} {incr round} {
+  begin_trial
+  foreach name $held {
+    hold_net [$block findNet $name]
+  }
+  detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
+  set moved {}
+  dict for {name signature} $signatures {
+    if {$name ni $held && [wire_signature [$block findNet $name]] ne $signature} {
+      lappend moved $name
+    }
+  }
+  puts "eco: round $round holds [llength $held] nets, and the router moved [llength $moved] others: [join $moved {, }]"
+  if {[llength $moved] == 0} {
+    end_trial -keep
+    break
+  }
+  if {$round == $::env(ECO_HOLD_ROUNDS)} {
+    error "eco: the router still moves other nets after $round rounds"
+  }
+  end_trial -undo
+  lappend held {*}$moved
+}
+set handle [open $::env(STAGE_DIR)/eco.held.txt w]
+puts $handle [join $held \n]
+close $handle
 set violations [report_markers $report]
 puts "eco: $violations router violations, report $report"
 if {$violations > 0} {
@@ -110,50 +188,6 @@ if {[cell_snapshot] ne $before} {
   error "eco: routing changed the cells"
 }
 
-# Time the changed layout with the change's own constraints
-foreach mode $::env(TIMING_MODES) {
-  read_sdc -mode $mode constraints/$mode.sdc
-  read_sdc -mode $mode $::env(ECO_SDC)
-}
-foreach mode $::env(TIMING_MODES) {
-  foreach corner $::corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
-  }
-}
-set_mode [lindex $::env(TIMING_MODES) 0]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-puts "eco: after the change"
-report_scenes $::env(STAGE_DIR)/eco.after.txt
-
-# Paths through the spare cells that the change uses, in every scene
-set paths [open $::env(STAGE_DIR)/eco.paths.txt w]
-set worst {}
-foreach mode $::env(TIMING_MODES) {
-  foreach corner $::corners {
-    set scene ${mode}_$corner
-    foreach name $used {
-      foreach {kind delay} {setup max hold min} {
-        set path [find_timing_paths -path_delay $delay -through [get_pins $name/*] -scenes $scene]
-        if {[llength $path] == 0} {
-          puts $paths "$scene $kind $name: no constrained path"
-          continue
-        }
-        set slack [get_property [lindex $path 0] slack]
-        puts $paths [format "%s %s %s: slack %.3f ns" $scene $kind $name $slack]
-        if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
-          dict set worst $kind $slack
-        }
-      }
-    }
-  }
-}
-close $paths
-if {![dict exists $worst setup] || ![dict exists $worst hold]} {
-  error "eco: no constrained path runs through the spare cells"
-}
-puts "eco: paths through the spare cells, worst [dict get $worst setup] ns setup and [dict get $worst hold] ns hold"
-if {[dict get $worst setup] < 0 || [dict get $worst hold] < 0} {
-  error "eco: a path through the spare cells misses timing"
-}
-
-save_stage eco
+# The routed layout: the held nets are unrouted here and take their original wires back in the written layout
+write_def $::env(STAGE_DIR)/eco_routed.def
+puts "eco: wrote $::env(STAGE_DIR)/eco_routed.def"

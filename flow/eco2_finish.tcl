@@ -76,3 +76,45 @@ foreach mode $::env(TIMING_MODES) {
 }
 report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -scenes func_fast -fields {slew cap fanout} -digits 3 >> $report
+
+# The spare cells that the change uses
+set handle [open $::env(ECO_USED)]
+set used {}
+foreach line [split [read $handle] \n] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend used [lindex $line 0]
+  }
+}
+close $handle
+
+# Paths through the spare cells that the change uses, in every scene
+set paths [open $::env(STAGE_DIR)/eco.paths.txt w]
+set worst {}
+foreach mode $::env(TIMING_MODES) {
+  foreach corner $::corners {
+    set scene ${mode}_$corner
+    foreach name $used {
+      foreach {kind delay} {setup max hold min} {
+        set path [find_timing_paths -path_delay $delay -through [get_pins $name/*] -scenes $scene]
+        if {[llength $path] == 0} {
+          puts $paths "$scene $kind $name: no constrained path"
+          continue
+        }
+        set slack [get_property [lindex $path 0] slack]
+        puts $paths [format "%s %s %s: slack %.3f ns" $scene $kind $name $slack]
+        if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
+          dict set worst $kind $slack
+        }
+      }
+    }
+  }
+}
+close $paths
+if {![dict exists $worst setup] || ![dict exists $worst hold]} {
+  error "eco: no constrained path runs through the spare cells"
+}
+puts "eco: paths through the spare cells, worst [dict get $worst setup] ns setup and [dict get $worst hold] ns hold"
+if {[dict get $worst setup] < 0 || [dict get $worst hold] < 0} {
+  error "eco: a path through the spare cells misses timing"
+}
+

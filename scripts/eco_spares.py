@@ -207,6 +207,8 @@ def main():
     parser.add_argument("--clock-tap", type=float, default=300.0, help="longest clock tap to a spare flop, um")
     parser.add_argument("--tap-stub", type=float, default=150.0,
                         help="um beyond which a tap of an existing net starts at the spare buffer nearest its driver")
+    parser.add_argument("--avoid", nargs="*", default=[],
+                        help="spare cells not to use, such as those whose pins the layout's wires cover")
     parser.add_argument("--commands", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", required=True, help="list of the spare cells used")
@@ -565,6 +567,12 @@ def main():
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
     taken = set()
+    for cell in args.avoid:
+        if cell not in places or not cell.startswith(args.prefix):
+            fail(f"spare {cell} to avoid is not in the layout")
+        taken.add(cell)
+    if args.avoid:
+        note(f"{len(args.avoid)} spares left out: {', '.join(args.avoid)}")
 
     def take(role, near, limit=None):
         choices = sorted((distance(position(cell), near), cell) for cluster in clusters
