@@ -1,6 +1,7 @@
 # Metal-only ECO on the routed layout, on its spare cells
 
 source [file join [file dirname [info script]] open_corners.tcl]
+source $::env(PNR_TRIAL_HOOKS)
 set ::clock_tree_built 1
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -153,7 +154,7 @@ set_thread_count $::env(DETAIL_ROUTE_THREADS)
 set report $::env(STAGE_DIR)/eco.drc.rpt
 set held {}
 for {set round 1} {1} {incr round} {
-  begin_trial
+  pnr_trial_begin
   foreach name $held {
     hold_net [$block findNet $name]
   }
@@ -167,13 +168,13 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco: round $round holds [llength $held] nets, and the router moved [llength $moved] others: [join $moved {, }]"
   if {[llength $moved] == 0} {
-    end_trial -keep
+    pnr_trial_keep
     break
   }
   if {$round == $::env(ECO_HOLD_ROUNDS)} {
     error "eco: the router still moves other nets after $round rounds"
   }
-  end_trial -undo
+  pnr_trial_undo
   lappend held {*}$moved
 }
 set handle [open $::env(STAGE_DIR)/eco.held.txt w]
