@@ -69,6 +69,8 @@ $(eval $(call stage,eco,eco.tcl,detail_route,$(CORNER_INPUTS),$(TIMING_SETTINGS)
 $(eval $(call stage,final,finish.tcl,eco,$(CORNER_INPUTS),$(FINAL_SETTINGS)))
 
 include flow/release2.mk
+include flow/eco2.mk
+include flow/eco2_bench.mk
 
 # Stream the final layout with the kit's cell and macro layouts
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE
@@ -356,9 +358,10 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 
-# Rebuild releases 1.0, 1.1 and 2.0 from the RTL and sign them off
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The three configurations are run one after
-# another, since a recording run rewrites the record, and the target fails if any fails.
+# Rebuild releases 1.0, 1.1, 2.0 and 2.1 from the RTL and sign them off
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The four configurations are signed off side
+# by side, each with its log in build/signoff_logs, and the target fails if any fails.
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_v2 $(DESIGN)_eco2
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
@@ -366,12 +369,16 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) v2-place
 	$(MAKE) v2-route
+	$(MAKE) eco2
 	$(MAKE) views
 	$(MAKE) check-views
 	$(MAKE) eco-views
 	$(MAKE) check-eco-views
 	$(MAKE) v2-views
 	$(MAKE) check-v2-views
+	$(MAKE) eco2-views
+	$(MAKE) check-eco2-views
+	$(MAKE) eco2-arcs
 	$(MAKE) layout-checks
 	$(MAKE) scan-capture
 	scripts/xcheck.sh
@@ -380,9 +387,16 @@ signoff:
 	XCHECK_RTL=$(CURDIR)/$(ECO_DIR)/rtl XCHECK_WORK=$(CURDIR)/$(ECO_DIR)/xcheck scripts/xcheck.sh
 	$(MAKE) v2-layout-checks
 	$(MAKE) port-nets
-	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_v2.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco2-layout-checks
+	XCHECK_RTL=$(CURDIR)/$(ECO2_DIR)/rtl XCHECK_WORK=$(CURDIR)/$(ECO2_DIR)/xcheck scripts/xcheck.sh
+	$(MAKE) bist-status-demo
+	$(MAKE) spare-reach
+	mkdir -p build/signoff_logs
+	status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 build/signoff_logs/$$config.log)"; done; \
 	$(MAKE) spare-power || status=1; \
 	exit $$status

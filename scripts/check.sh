@@ -55,6 +55,10 @@ step v2-equivalence make equivalence-placed-v2
 step v2-scan-shift scripts/scan_shift.sh build/v2/detail_place.v build/v2/scan_chains.txt
 step v2-early-signoff signoff_step build/ci/v2_early.log run signoff/baltrum_acq_v2.toml --early build/v2/detail_place.def --out build/signoff/ci-v2-early
 
+# Release 2.1: ECO 2's function, on its patched RTL and bench
+step eco2-sources make eco2-sources
+step eco2-function signoff_step build/ci/eco2_function.log run signoff/baltrum_acq_eco2.toml --only lock,design,bench --out build/signoff/ci-eco2-function
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
