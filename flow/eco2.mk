@@ -43,7 +43,7 @@ $(ECO2_DIR)/eco_spares.stamp: $(ECO2_SYNTH_NETLIST) $(V2_DIR)/final.stamp FORCE 
 	    --report $(ECO2_DIR)/$(ECO2_PREFIX)_report.txt
 
 # Connect the spares on release 2.0's routed database and route the touched nets; the nets that the router would
-# move are held, and keep their wires from release 2.0 in the spliced layout
+# move are held, and keep their wires from release 2.0
 ECO2_HOLD_ROUNDS = 6
 $(ECO2_DIR)/eco.stamp: $(ECO2_DIR)/eco_spares.stamp FORCE
 	@STAGE_DIR=$(ECO2_DIR) STAGE_INPUT_ODB=$(V2_DIR)/final.odb ECO_COMMANDS=$(ECO2_DIR)/$(ECO2_PREFIX)_commands.tcl \
@@ -51,21 +51,14 @@ $(ECO2_DIR)/eco.stamp: $(ECO2_DIR)/eco_spares.stamp FORCE
 	  ECO_HOLD_ROUNDS=$(ECO2_HOLD_ROUNDS) $(PYTHON) flow/stamp.py $@ \
 	  --inputs flow/eco2.tcl tools/pnr_trial.tcl $(CORNER_INPUTS) $(V2_DIR)/final.odb $(ECO2_FILES) \
 	  --values $(foreach v,$(TIMING_SETTINGS) $(ROUTE_SETTINGS) ECO2_HOLD_ROUNDS,'$(v)=$($(v))') \
-	  --outputs $(ECO2_DIR)/eco_routed.def $(ECO2_DIR)/eco.held.txt \
+	  --outputs $(ECO2_DIR)/eco.odb $(ECO2_DIR)/eco.def $(ECO2_DIR)/eco.held.txt \
 	  -- $(call pnr_stage,flow/eco2.tcl,$(ECO2_DIR)/eco.log)
 
-$(ECO2_DIR)/splice.stamp: $(ECO2_DIR)/eco.stamp FORCE
-	@$(PYTHON) flow/stamp.py $@ --inputs scripts/eco_splice.py $(V2_DIR)/final.def $(ECO2_DIR)/eco_routed.def \
-	  $(ECO2_DIR)/$(ECO2_PREFIX)_nets.txt $(ECO2_DIR)/eco.held.txt \
-	  --outputs $(ECO2_DIR)/eco.def \
-	  -- $(PYTHON) scripts/eco_splice.py --start $(V2_DIR)/final.def --routed $(ECO2_DIR)/eco_routed.def \
-	    --touched $(ECO2_DIR)/$(ECO2_PREFIX)_nets.txt --held $(ECO2_DIR)/eco.held.txt --output $(ECO2_DIR)/eco.def
-
 # Check, extract, write the netlists and time with the change's constraints; the rows are full, so no fill is added
-$(ECO2_DIR)/final.stamp: $(ECO2_DIR)/splice.stamp FORCE
-	@STAGE_DIR=$(ECO2_DIR) STAGE_INPUT_DEF=$(ECO2_DIR)/eco.def ECO_SDC=$(ECO2_SDC) \
+$(ECO2_DIR)/final.stamp: $(ECO2_DIR)/eco.stamp FORCE
+	@STAGE_DIR=$(ECO2_DIR) STAGE_INPUT_ODB=$(ECO2_DIR)/eco.odb ECO_SDC=$(ECO2_SDC) \
 	  ECO_USED=$(ECO2_DIR)/$(ECO2_PREFIX)_used.txt $(PYTHON) flow/stamp.py $@ \
-	  --inputs flow/eco2_finish.tcl $(CORNER_INPUTS) $(ECO2_SDC) $(ECO2_DIR)/eco.def $(ECO2_DIR)/$(ECO2_PREFIX)_used.txt \
+	  --inputs flow/eco2_finish.tcl $(CORNER_INPUTS) $(ECO2_SDC) $(ECO2_DIR)/eco.odb $(ECO2_DIR)/$(ECO2_PREFIX)_used.txt \
 	  --values $(foreach v,$(TIMING_SETTINGS) FILL_CELLS SPEF_SCALE_SLOW SPEF_SCALE_FAST,'$(v)=$($(v))') \
 	  --outputs $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.def $(ECO2_DIR)/final.v \
 	  -- $(call pnr_stage,flow/eco2_finish.tcl,$(ECO2_DIR)/final.log)

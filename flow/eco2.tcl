@@ -100,9 +100,9 @@ puts "eco: [llength $touched] nets to route"
 global_route -end_incremental
 
 # Route the touched nets and nothing else
-# The router moves a neighbour's wires where they block a spare's pins. Each round holds the nets that the round
-# before moved: their wires become routing obstructions and they leave the routing, and the round is taken back
-# and routed again. The held nets keep their original wiring in the written layout (scripts/eco_splice.py).
+# The router moves a neighbour's wires where they block a spare's pins. Each round holds the nets that the rounds
+# before moved, as special nets whose wires the router keeps as they are, and the round is taken back and routed
+# again. The held nets become plain nets again, with their wires untouched.
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -119,30 +119,8 @@ proc wire_signature {net} {
   return $boxes
 }
 proc hold_net {net} {
-  set obstructions {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    error "eco: held net [$net getName] has no wire"
-  }
-  set walker [odb::dbWireShapeItr]
-  $walker begin $wire
-  set shape [odb::dbShape]
-  while {[$walker next $shape]} {
-    if {[$shape isVia]} {
-      lassign [$shape getViaXY] x y
-      foreach box [[$shape getTechVia] getBoxes] {
-        lappend obstructions [odb::dbObstruction_create $::block [$box getTechLayer] [expr {$x + [$box xMin]}] \
-          [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-    } else {
-      set box [$shape getBox]
-      lappend obstructions [odb::dbObstruction_create $::block [$shape getTechLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax]]
-    }
-  }
-  odb::dbWire_destroy $wire
   $net setSpecial
-  return $obstructions
+  return {}
 }
 set signatures {}
 foreach net [$block getNets] {
@@ -169,6 +147,9 @@ for {set round 1} {1} {incr round} {
   puts "eco: round $round holds [llength $held] nets, and the router moved [llength $moved] others: [join $moved {, }]"
   if {[llength $moved] == 0} {
     pnr_trial_keep
+    foreach name $held {
+      [$block findNet $name] clearSpecial
+    }
     break
   }
   if {$round == $::env(ECO_HOLD_ROUNDS)} {
@@ -189,6 +170,4 @@ if {[cell_snapshot] ne $before} {
   error "eco: routing changed the cells"
 }
 
-# The routed layout: the held nets are unrouted here and take their original wires back in the written layout
-write_def $::env(STAGE_DIR)/eco_routed.def
-puts "eco: wrote $::env(STAGE_DIR)/eco_routed.def"
+save_stage eco
