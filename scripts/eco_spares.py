@@ -658,21 +658,35 @@ def main():
     note(f"{len(leaf_points)} {args.clock} leaves with no clock gate to the port have room; spare flops more than "
          f"{args.clock_tap:.0f} um from all of them are left out")
 
-    flops = {}
+    # The registers take the free spare flops that give the least wire in all: from each register's source (the
+    # core register, or the stage before) to it, and from the registers that the gates read to the centre. Every
+    # assignment of the nearest free flops is tried.
+    candidates = sorted((distance(position(cell), anchor), cell) for cluster in clusters
+                        for cell in spares[cluster].get("flop", []) if cell not in taken)
+    candidates = [cell for length, cell in candidates[:len(added) + 2]]
+    if len(candidates) < len(added):
+        fail(f"{len(candidates)} free spare flops for {len(added)} registers")
+    order = sorted(added)
+
+    def wire(assignment):
+        total = 0.0
+        for name, cell in zip(order, assignment):
+            source = data[name].split("/")[0]
+            total += distance(position(cell), position(assignment[order.index(source)]) if source in added
+                              else origin(name))
+            if depth[name] == 0:
+                total += distance(position(cell), anchor)
+        return total
+
+    best = min(itertools.permutations(candidates, len(order)), key=wire)
+    flops = dict(zip(order, best))
+    for name in order:
+        taken.add(flops[name])
+    note(f"the registers take {len(order)} of the {len(candidates)} nearest free spare flops, with "
+         f"{wire(best):.0f} um of data wire in all (Manhattan)")
     for name in sorted(added, key=lambda n: (depth[n], n)):
-        reader = next((n for n in added if data[n].split("/")[0] == name and n in flops), None)
-        near = position(flops[reader]) if reader else anchor
-        start = origin(name)
-        steps = depth[name] + 1
-        total = max(d for d in depth.values()) + 2
-        point = (near[0] + (start[0] - near[0]) / (total - depth[name]),
-                 near[1] + (start[1] - near[1]) / (total - depth[name]))
-        cell = take("flop", point if reader else anchor)
-        if cell is None:
-            fail(f"no spare flop left for {name}")
-        flops[name] = cell
-        note(f"register {name.split('$')[0]} (stage {depth[name]} from the read path) -> {cell}, "
-             f"{distance(position(cell), anchor):.0f} um from the centre")
+        note(f"register {name.split('$')[0]} (stage {depth[name]} from the read path) -> {flops[name]}, "
+             f"{distance(position(flops[name]), anchor):.0f} um from the centre")
 
     # Gates, nearest the centre; a missing AND2 is a MUX2 with A0 held low
     for item in nodes:
