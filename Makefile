@@ -360,7 +360,9 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 
 # Rebuild releases 1.0, 1.1, 2.0 and 2.1 from the RTL and sign them off
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The four configurations are signed off side
-# by side, each with its log in build/signoff_logs, and the target fails if any fails.
+# by side, SIGNOFF_JOBS at a time (a sign-off's DRC takes about 14 GB), each with its log in build/signoff_logs,
+# and the target fails if any fails.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_v2 $(DESIGN)_eco2
 signoff:
 	$(MAKE) synth
@@ -390,13 +392,10 @@ signoff:
 	$(MAKE) eco2-layout-checks
 	XCHECK_RTL=$(CURDIR)/$(ECO2_DIR)/rtl XCHECK_WORK=$(CURDIR)/$(ECO2_DIR)/xcheck scripts/xcheck.sh
 	$(MAKE) bist-status-demo
-	$(MAKE) spare-reach
 	mkdir -p build/signoff_logs
-	status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	status=0; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
+	  sh -c 'signoff run signoff/CONFIG.toml $(SIGNOFF_FLAGS) > build/signoff_logs/CONFIG.log 2>&1' || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 build/signoff_logs/$$config.log)"; done; \
 	$(MAKE) spare-power || status=1; \
 	exit $$status

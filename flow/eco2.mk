@@ -9,8 +9,8 @@ ECO2_DIR = build/eco2
 eco2-sources: $(ECO2_DIR)/sources.stamp
 $(ECO2_DIR)/sources.stamp: build/eco/sources.stamp FORCE
 	@mkdir -p $(ECO2_DIR)
-	@$(PYTHON) flow/stamp.py $@ --inputs eco/eco2_rtl.patch eco/eco2_tb.patch build/eco/rtl/acq_regs.sv \
-	  build/eco/rtl/baltrum_acq.sv build/eco/tb/baltrum_acq_tb.sv \
+	@$(PYTHON) flow/stamp.py $@ --inputs eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco2_rtl.patch eco/eco2_tb.patch \
+	  $(RTL_FILES) $(sort $(wildcard tb/*.sv)) \
 	  --outputs $(ECO2_DIR)/rtl/acq_regs.sv $(ECO2_DIR)/tb/baltrum_acq_tb.sv \
 	  -- bash -c 'set -e; rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/tb; cp -r build/eco/rtl build/eco/tb $(ECO2_DIR)/; \
 	    patch -p1 --no-backup-if-mismatch -d $(ECO2_DIR) -i $(CURDIR)/eco/eco2_rtl.patch; \
@@ -26,6 +26,7 @@ ECO2_AVOID = spare_5_4_or2 spare_4_5_and2 spare_4_4_flop spare_4_3_mux2 spare_3_
 ECO2_FILES = $(ECO2_DIR)/$(ECO2_PREFIX)_commands.tcl $(ECO2_DIR)/$(ECO2_PREFIX)_used.txt $(ECO2_DIR)/$(ECO2_PREFIX)_nets.txt
 ECO2_CHAINS = $(ECO2_DIR)/scan_chains.txt
 ECO2_PLANNED = $(ECO2_DIR)/$(ECO2_PREFIX)_planned.v
+ECO2_WIRES = $(ECO2_DIR)/$(ECO2_PREFIX)_wires.txt
 $(ECO2_DIR):
 	mkdir -p $@
 
@@ -33,13 +34,14 @@ $(ECO2_DIR)/eco_spares.stamp: $(ECO2_SYNTH_NETLIST) $(V2_DIR)/final.stamp FORCE 
 	@$(PYTHON) flow/stamp.py $@ --inputs scripts/eco_spares.py scripts/eco_diff.py scripts/bdd.py $(ECO_SYNTH_NETLIST) \
 	  $(ECO2_SYNTH_NETLIST) $(V2_DIR)/final.v $(V2_DIR)/final.def $(V2_DIR)/scan_chains.txt $(SLOW_LIB_FILES) \
 	  --values 'ECO2_PREFIX=$(ECO2_PREFIX)' 'ECO2_HOLD=$(ECO2_HOLD)' 'ECO2_CHAIN=$(ECO2_CHAIN)' 'ECO2_AVOID=$(ECO2_AVOID)' 'SPARE_PREFIX=$(SPARE_PREFIX)' \
-	  --outputs $(ECO2_FILES) $(ECO2_CHAINS) $(ECO2_PLANNED) $(ECO2_DIR)/$(ECO2_PREFIX)_report.txt \
+	  --outputs $(ECO2_FILES) $(ECO2_CHAINS) $(ECO2_PLANNED) $(ECO2_WIRES) $(ECO2_DIR)/$(ECO2_PREFIX)_report.txt \
 	  -- $(PYTHON) scripts/eco_spares.py --old $(ECO_SYNTH_NETLIST) --new $(ECO2_SYNTH_NETLIST) \
 	    --layout $(V2_DIR)/final.v --def $(V2_DIR)/final.def --liberty $(SLOW_LIB_FILES) --hold $(ECO2_HOLD) \
 	    --prefix $(SPARE_PREFIX) --eco $(ECO2_PREFIX) --clock hclk --reset hresetn --scan-enable scan_en \
 	    --chain $(ECO2_CHAIN) --avoid $(ECO2_AVOID) --commands $(ECO2_DIR)/$(ECO2_PREFIX)_commands.tcl \
 	    --used $(ECO2_DIR)/$(ECO2_PREFIX)_used.txt --nets $(ECO2_DIR)/$(ECO2_PREFIX)_nets.txt \
 	    --chains-in $(V2_DIR)/scan_chains.txt --chains-out $(ECO2_CHAINS) --netlist-out $(ECO2_PLANNED) \
+	    --wires $(ECO2_WIRES) \
 	    --report $(ECO2_DIR)/$(ECO2_PREFIX)_report.txt
 
 # Connect the spares on release 2.0's routed database and route the touched nets; the nets that the router would
@@ -169,3 +171,13 @@ eco2-doc-tables:
 	  --corner slow $(V2_VIEW_DIR)/$(DESIGN)_slow.lib $(ECO2_VIEW_DIR)/$(DESIGN)_slow.lib \
 	  --corner fast $(V2_VIEW_DIR)/$(DESIGN)_fast.lib $(ECO2_VIEW_DIR)/$(DESIGN)_fast.lib \
 	  --title "Liberty arcs of release 2.1 that moved by more than 10 ps from release 2.0's" --output doc/liberty_arcs_eco2.rst
+
+# Delay of every wire that ECO 2 adds, against the spare pitch derivation
+.PHONY: eco2-wires
+eco2-wires: $(ECO2_DIR)/final.stamp
+	for mode in bist shift; do \
+	  STAGE_INPUT_ODB=$(ECO2_DIR)/final.odb ECO_MODE=$$mode ECO_SDC=$(ECO2_SDC) ECO_SPEF=$(ECO2_DIR)/final.slow.spef \
+	    ECO_WIRES=$(ECO2_WIRES) ECO_WIRES_REPORT=$(ECO2_DIR)/$(ECO2_PREFIX)_wire_delays_$$mode.tsv \
+	    $(call pnr_stage,scripts/eco_wires.tcl,$(ECO2_DIR)/eco_wires_$$mode.log) > /dev/null || exit 1; \
+	  tail -1 $(ECO2_DIR)/eco_wires_$$mode.log; \
+	done

@@ -216,6 +216,7 @@ def main():
     parser.add_argument("--chains-in", required=True, help="the layout's chain report")
     parser.add_argument("--chains-out", required=True, help="the chain report after the change")
     parser.add_argument("--netlist-out", required=True, help="the layout netlist with the change made in it")
+    parser.add_argument("--wires", required=True, help="list of the wires that the change adds: net, load pin, um")
     args = parser.parse_args()
 
     liberty = base.read_liberty(args.liberty)
@@ -1044,6 +1045,11 @@ def main():
     note("wires, as Manhattan distance from driver to load:")
     for net, cell, pin, length in wires:
         note(f"  {net} -> {cell}/{pin}: {length:.0f} um")
+    with open(args.wires, "w") as handle:
+        handle.write("# wires that the change adds: net, load instance, load pin, Manhattan um from the driver, "
+                     "written by scripts/eco_spares.py\n")
+        for net, cell, pin, length in wires:
+            handle.write(f"{net} {cell} {pin} {length:.1f}\n")
     with open(args.nets, "w") as handle:
         handle.write("# nets that the change connects or disconnects, written by scripts/eco_spares.py\n")
         for net in touched:

@@ -30,11 +30,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the change connects, disconnects or makes (the 81 of build/eco2/eco2_nets.txt), and only those, are
+# The nets that the change connects, disconnects or makes (the 83 of build/eco2/eco2_nets.txt), and only those, are
 # routed again
 [[goal]]
 figure = "nets_rerouted"
-max = 81
+max = 83
 
 [[mode]]
 name = "func"
