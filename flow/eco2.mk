@@ -181,3 +181,14 @@ eco2-wires: $(ECO2_DIR)/final.stamp
 	    $(call pnr_stage,scripts/eco_wires.tcl,$(ECO2_DIR)/eco_wires_$$mode.log) > /dev/null || exit 1; \
 	  tail -1 $(ECO2_DIR)/eco_wires_$$mode.log; \
 	done
+
+# Spare reach of release 2.0: the loss of slack from release 1.0, and the endpoints that a detour to a spare fits
+# (record 2026-12-26-spare-reach); about 10 minutes on 4 threads, with no change to either release
+.PHONY: spare-reach
+spare-reach: $(STAGE_DIR)/final.stamp $(V2_DIR)/final.stamp
+	$(PYTHON) scripts/spare_reach.py --release 1.0=$(STAGE_DIR) --release 2.0=$(V2_DIR) --spares 2.0 \
+	  --trace 'u_bins.u_bank2.u_macro/A_DIN[9]' 'g_lane[2].u_lane.prod_imag_q[27]$$_DFF_PP0_/D' \
+	    'u_bins.u_bank3.rdata_q[5]$$_DFFE_PP0P_->u_bins.u_bank2.u_macro/A_DIN[9]' 'u_bins.u_bank0.u_macro/A_DIN[56]' \
+	  --follow '2.0:_074714_' '2.0:_074715_' '2.0:rebuffer5748' '2.0:rebuffer5749' '2.0:fanout12069' \
+	    '2.0:load_slew16777' '1.0:_061165_' '1.0:_061166_' '1.0:rebuffer5463' \
+	  --add-cluster 250,646 250,1204 --drop-cluster spare_0_0 spare_1_0 spare_2_0
