@@ -278,3 +278,115 @@ faults were found, and each is fixed in the plan.
        ``scan_in[0:8]`` then ``scan_out[0:8]``.
      - release 2.0's pin check (one pitch a group) and sign-off's routing
        check; run 2026-12-26-pin-plan
+
+Release 2.1 review
+------------------
+
+The release 2.1 plan (ECO 2, a metal-only change on release 2.0 that makes
+the BIST result and a revision readable over the bus) was reviewed in one
+round by a reader who had no part in it, against the requirements, the
+specification and the block as built for release 2.0. Four serious and four
+minor faults were found, and each is fixed in the specification. The covers
+are those of the release as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2.1-1
+     - About two thirds of the hclk sinks are clocked through the result
+       copy's clock gate, whose enable is a result event and whose test
+       enable is ``scan_en | bist_mode``. With a synchronizer stage on such a
+       leaf, lowering ``bist_mode`` after an in-field BIST stops its clock. A
+       core reset then leaves STATUS[9:8] at 11 until the next search ends,
+       and ``hresetn`` alone leaves 00 while the ``bist_done`` pin is high.
+     - serious
+     - The change script takes spare flops' clocks only from hclk leaf nets
+       reached from the hclk pin through buffers alone. Its exact check
+       requires the ``CLK`` of each new flop to come from hclk through
+       buffers.
+     - bench run ``bist_status`` (``bist_mode`` lowered after done, then
+       each domain reset alone) in gate-level simulation of ECO 2's final
+       netlist; sign-off's ``equiv`` on ECO 2
+   * - R2.1-2
+     - The clock tree's leaves, the host reset buffers and the register
+       file's decode nets are built to the fanout limit of 8. A ninth load
+       from a spare's ``CLK``, ``RESET_B`` or decode input fails sign-off's
+       fanout check, and a metal-only change has no buffers to add but the
+       clusters' spares.
+     - serious
+     - The change script counts each touched net's loads against the limit
+       before it connects. Clock, reset, scan enable and tapped nets take
+       the nearest net with room, and long taps run through spare drive-4
+       buffers.
+     - sign-off's ``electrical`` items on ECO 2's layout; the change
+       script's report (``build/eco2/eco2_report.txt``, loads after each
+       connection)
+   * - R2.1-3
+     - A failing BIST followed about one hclk period later by a core reset
+       puts the flags' rise in the setup window of one hclk edge and their
+       fall in that of the next. ``bist_done``'s first stage can take 1 at
+       both edges while ``bist_fail``'s takes 0 at both, so with six flops
+       STATUS[9:8] reads 01, a pass, for a cycle.
+     - serious
+     - Seven flops, as the specification derives. ``bist_done`` passes four
+       stages and its view is the AND of stages 2, 3 and 4. STATUS[9] is
+       ``bist_fail``'s stage 3 ANDed with the view.
+     - bench run ``bist_status`` with the random first-stage model and
+       ``core_rst_n`` in each hclk cycle 0 to 4 after done
+   * - R2.1-4
+     - In simulation both flags change at the same instant, so both first
+       stages take them at the same edge, and a design that reads two plain
+       synchronizers passed every planned run. ``hresetn`` was applied only
+       while both flags were 0.
+     - serious
+     - A random first-stage model, used only by the bench in the project's
+       simulations, takes each change one edge late at random, separately
+       per chain. Resets are swept over the crossing, every read checks
+       ``bist_fail`` against the BIST's result while ``bist_done`` reads 1,
+       and a planted copy with plain synchronizers
+       (``tests/cases/faults/eco2_plain_sync.patch``) must fail.
+     - bench run ``bist_status`` on the planted copy
+   * - R2.1-5
+     - The bench's reset-value check requires ID[15:8] = 0x00, so the twelve
+       runs would fail on release 2.1.
+     - minor
+     - The expected revision is the bench's define ``ID_REVISION``, 0 by
+       default and 1 in ECO 2's design file.
+     - the twelve runs on release 2.0's and release 2.1's function
+   * - R2.1-6
+     - The floorplan check requires every spare input tied and every output
+       open, and the exception report puts a new synchronizer endpoint
+       outside the status crossing's class. Both fail on a used spare.
+     - minor
+     - ``scripts/check_floorplan_eco.py`` and
+       ``scripts/exception_report_eco.tcl`` take ECO 2's list of used
+       spares.
+     - both on ECO 2's layout; ``make check-floorplan-eco2-unlisted``, which
+       requires the floorplan check to fail on a copy of the list with one
+       used spare left out
+   * - R2.1-7
+     - The first stages tap the registers that drive the ``bist_done`` and
+       ``bist_fail`` ports. About 150 um of tap adds roughly 0.1 ns to the
+       slow clock-to-output arc, and a 1.7 mm tap would exceed the flop's
+       capacitance limit, so Liberty arcs move beyond the read path.
+     - minor
+     - The taps of ``bist_done`` and ``bist_fail`` run through spare drive-4
+       buffers. The integration notes include the generated list of Liberty
+       arcs that moved by more than 10 ps from release 2.0's
+       (``doc/liberty_arcs_eco2.rst``).
+     - the view check of ECO 2; that list
+   * - R2.1-8
+     - The scan checks leave the spare prefix out, so seven functional flops
+       on no chain would not be reported, and full scan would be lost
+       unseen.
+     - minor
+     - The seven flops are stitched into the hclk chain (chain 8) by metal,
+       and ECO 2 has its own chain report, with 455 registers on chain 8.
+     - the scan shift simulation through every chain of ECO 2's final
+       netlist

@@ -366,6 +366,86 @@ shut, and a search that follows reads wrong data. On those parts you must
 reset the core (``core_rst_n`` low) after a BIST and before any search or
 sweep.
 
+BIST result over the bus
+------------------------
+
+From release 2.1 on, you can read the BIST result in STATUS instead of from
+the ``bist_done`` and ``bist_fail`` pins. ID[15:8] tells you which parts
+have the bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - releases 1.0, 1.1 and 2.0
+     - release 2.1
+   * - ID[15:8]
+     - 0x00
+     - 0x01
+   * - STATUS[8] bist_done
+     - reads 0
+     - ``bist_done``, synchronized into hclk
+   * - STATUS[9] bist_fail
+     - reads 0
+     - ``bist_fail``, valid while STATUS[8] reads 1, reads 0 while STATUS[8]
+       reads 0
+
+Read ID[15:8] before you trust STATUS[9:8]. A revision of 0x00 means that
+the bits are not implemented and read 0. On such a part a reading of 00
+looks the same as a BIST that has not ended, so you must take the result
+from the pins.
+
+STATUS[9:8] reads 00 (no result), 01 (the BIST passed) or 11 (it failed),
+and never 10. Whenever STATUS[8] reads 1, STATUS[9] is the result of the
+BIST that set it. The bits follow ``bist_done`` and ``bist_fail`` with the
+latency of the synchronizers, counted in rising edges of hclk after the
+change. A read returns the bits as they stand after the edge that samples
+its address phase, because ``ahb_hrdata`` is combinational in the data
+phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - STATUS[9:8]
+     - changes after the k-th rising edge of hclk following the event
+   * - end of a passing BIST
+     - 00 to 01
+     - 4th, at the latest 5th
+   * - end of a failing BIST
+     - 00 to 11, in one step
+     - 4th, at the latest 5th
+   * - core reset (``core_rst_n`` falls)
+     - to 00, both bits together
+     - 2nd, at the latest 3rd
+   * - ``hresetn`` low
+     - 00
+     - at once, while it is low
+   * - release of ``hresetn``
+     - back to the pins' levels
+     - 4th after the release
+   * - ``bist_mode`` falls after ``bist_done``
+     - unchanged
+     - held until a core reset or ``hresetn``
+
+A core reset clears ``bist_done`` and ``bist_fail`` as ``core_rst_n``
+falls, and both bits clear within the latency above, which the minimum
+reset length covers. If ``core_rst_n`` falls less than three hclk periods
+(62.5 ns) after the end of a BIST, STATUS[8] may not read 1 for that BIST at
+all.
+
+``hresetn`` alone clears both bits at once. It does not reset the BIST
+controller, so ``bist_done`` and ``bist_fail`` keep their levels, and the
+bits return to them after the latency in the table. A read whose address
+phase is sampled at edge 1, 2 or 3 after the release returns 00 even if the
+BIST has ended. A BIST that is running when ``hresetn`` is applied runs on,
+and its result appears as at any other end of a BIST.
+
+Lowering ``bist_mode`` after ``bist_done`` has risen leaves both bits at the
+BIST's result, because the core holds ``bist_done`` and ``bist_fail`` until
+the next core reset. A core reset or ``hresetn`` after that behaves as
+above.
+
 Test mode
 ---------
 
