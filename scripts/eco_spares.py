@@ -862,6 +862,9 @@ def main():
             plan = next(p for p, f in finals if f[1] == item["net"])
             drive(root, item["cell"], out_pin[item["kind"]])
             new_drivers[root] = item["cell"]
+            for load, pin in layout.loads.get(root, []):
+                if load:
+                    wires.append((root, load, pin, distance(position(item["cell"]), position(load))))
             note(f"{plan['name'] or 'port'}/{plan['pin']}: {item['cell']} drives {root} in place of "
                  f"{plan['driver'][0]}/{plan['driver'][1]}, which now drives {plan['old_net']}")
             item["net"] = root
