@@ -87,6 +87,38 @@ need not know them. The report below is generated from the final DEF.
 .. include:: spare_report_v2.txt
    :literal:
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, made in metal only on release 2.0's
+routed layout for parts whose base layers are already made. It adds the
+revision ID[15:8] = 0x01 and the BIST result in STATUS[9:8] (interface
+specification, section BIST result over the bus). Its base layers, pins,
+pin order, outline, supply straps, modes and port budgets are release
+2.0's. Figures here come from the build of commit d90d573 (final DEF sha256
+6fc01c27…) and its sign-off (run 2026-12-26-release-2.1).
+
+Take the views from ``make eco2-views`` (``build/eco2/views/``). Their
+abstract LEF equals release 2.0's byte for byte, so a top that holds release
+2.0's abstract keeps it, and its floorplan and routing stay. Replace all the
+other views as a set: the GDS, the netlists, the Liberty views, the
+parasitics, the constraint views and the scan chain list. Chain 8 holds 455
+registers in release 2.1 (448 in release 2.0), since the seven new
+registers are stitched into it; the other chains are unchanged.
+
+The clock trees are release 2.0's, with seven more sinks on hclk leaves:
+hclk's insertion delay at slow is 0.905 / 0.930 / 0.940 ns (min / mean /
+max), 2 ps over release 2.0's, and core_clk's is unchanged. Balance a top to
+release 2.1's views, not to release 2.0's.
+
+These are the Liberty arcs that moved from release 2.0's views by more than
+10 ps (largest change at any point of the table that both views share).
+The read data arcs move most, up to +0.863 ns at slow on ``ahb_hrdata[8]``
+and ``[9]``, and ``hresetn``'s setup by +0.361 ns; every budget of the
+specification still holds, which sign-off checks on the block.
+
+.. include:: liberty_arcs_eco2.rst
+
 Pins
 ----
 
