@@ -108,7 +108,7 @@ registers are stitched into it; the other chains are unchanged.
 
 The clock trees are release 2.0's, with seven more sinks on hclk leaves:
 hclk's insertion delay at slow is 0.905 / 0.930 / 0.940 ns (min / mean /
-max), 2 ps over release 2.0's, and core_clk's is unchanged. Balance a top to
+max), 2 ps over release 2.0's, and core_clk's is within 1 ps of release 2.0's. Balance a top to
 release 2.1's views, not to release 2.0's.
 
 These are the Liberty arcs that moved from release 2.0's views by more than
