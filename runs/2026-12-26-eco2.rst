@@ -341,7 +341,7 @@ Checks on ECO 2's layout
   the edits made in it), 8 random loads: the responses match;
 - planted capture faults: all three change the response;
 - floorplan check with the list of used spares: passes (37 clusters, 32
-  cells used, 705 tied inputs, 369 open outputs), and fails on a copy of
+  cells used, 704 tied inputs, 368 open outputs), and fails on a copy of
   the list with one used OR2 left out (``make check-floorplan-eco2-unlisted``);
 - views: ``make eco2-views`` writes ECO 2's views, whose abstract LEF equals
   release 2.0's byte for byte, and ``make check-eco2-views`` passes 28 of 28.
