@@ -83,8 +83,9 @@ the plain synchronizer.
 How it was run
 --------------
 
-``flow/eco2_bench.mk`` is not yet included by the Makefile, so each target
-was given both files. The demonstration runs bist_status in the simulator
+``flow/eco2_bench.mk`` was not yet included by the Makefile when these runs
+were made, so each target was given both files; it is now, and ``make
+signoff`` runs ``bist-status-demo``. The demonstration runs bist_status in the simulator
 at seeds 1 to 4 on each design, through ``tools/bist_status_run.sh``, and
 then the bench check of the sign-off command on four scratch copies of the
 project under ``build/eco2_bench/``. The copies carry release 2.0's design
