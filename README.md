@@ -10,13 +10,16 @@ frame-phase hypotheses at six timing combinations in five parallel lanes. An
 AHB-Lite register block reports the best two timing bins and the best four
 hypotheses, with an interrupt.
 
-Three releases stand, all built from this checkout. Release 2.0 is the
+Four releases stand, all built from this checkout. Release 2.0 is the
 block for the next base-layer tape-out: release 1.1's function synthesized
 as a whole, every signal pin placed from a pin plan, and spare cells for
-metal-only changes. Release 1.1 is release 1.0 with ECO 1, a functional ECO
-made on its routed database, and release 1.0 is the block as frozen at RTL
-freeze. Take release 2.0 for a new top; release 1.1 serves a top that
-already holds release 1.0's abstract.
+metal-only changes. Release 2.1 is release 2.0 with ECO 2, made in metal
+only on its spare cells, for parts whose base layers are already made: it
+adds the BIST result and a revision to the bus registers. Release 1.1 is
+release 1.0 with ECO 1, a functional ECO made on its routed database, and
+release 1.0 is the block as frozen at RTL freeze. Take release 2.0 for a new
+top, and release 2.1's views where its metal layers are used; release 1.1
+serves a top that already holds release 1.0's abstract.
 
 <img src="runs/2026-12-26-release-2.0-layout.png" width="480" alt="routed layout of release 2.0">
 
@@ -67,17 +70,20 @@ the working tree.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (with the four rows
-of the release 2.0 review); the reference model and its vectors; the RTL at
-LANES 5, frozen, with ECO 1's change as a patch; the testbench with twelve
-runs; constraints of the three modes; synthesis of both RTLs; release 1.0's
-layout and ECO 1 on it; release 2.0's layout with its pin plan, spare cells
-and clock roots, from floorplan to GDS; the hand-off views of all three
-releases; the project's own checks on all three layouts (scan shift and
-capture through all nine chains, planted capture faults, four-state check,
-slice, clock and exception reports, TopMetal2, view check, constraint and
-floorplan checks, and for release 2.0 the pin and spare checks); and every
-sign-off check of the three configurations. `signoff/` has no pending list.
+Closed: the specification, interface and review table (with the rows of
+the release 2.0 and release 2.1 reviews); the reference model and its
+vectors; the RTL at LANES 5, frozen, with ECO 1's and ECO 2's changes as
+patches; the testbench with twelve runs and, for release 2.1, the
+`bist_status` run; constraints of the three modes; synthesis of the three
+RTLs; release 1.0's layout and ECO 1 on it; release 2.0's layout with its pin
+plan, spare cells and clock roots, from floorplan to GDS; ECO 2 on release
+2.0's spares in metal only; the hand-off views of all four releases; the
+project's own checks on all four layouts (scan shift and capture through all
+nine chains, planted capture faults, four-state check, slice, clock and
+exception reports, TopMetal2, view check, constraint and floorplan checks,
+for release 2.0 the pin and spare checks, and for release 2.1 the checks
+with its list of used spares); and every sign-off check of the four
+configurations. `signoff/` has no pending list.
 
 Open, and not covered by a sign-off check:
 
@@ -85,19 +91,36 @@ Open, and not covered by a sign-off check:
   The capture simulation runs eight random loads, and planted faults show
   only that the bin adder's observation registers and a lane's clock-gate
   enable are seen.
-- No metal-only change has been made with release 2.0's spares. The grid
-  pitch rests on a derivation (a wire of 256 um each way within release
-  1.0's worst setup slack), and the spare report measures distances, not a
-  change. Cells in the bank channels, where no spare may stand, are up to
-  about 1,000 um from the nearest spare, and cells outside the blockages up to
-  359 um.
+- Spare reach ([spare reach record](runs/2026-12-26-spare-reach.rst)):
+  release 2.0 lost 0.32 ns against release 1.0 on one bin path, whose select
+  and write-data buffers global placement put in the open rows below
+  channel C, not through the spares. 95.91% of release 2.0's core_clk
+  endpoints have every spare type within a detour that their slack covers,
+  by the pitch derivation; the rest are bank macro pins and slice
+  registers in the channels. The record proposes blocking those rows, one
+  cluster in each of channels A and B, and keeping the 250 um pitch. The
+  derivation's wire term is on the safe side for ECO 2's wires.
+- ECO 2 ([ECO 2 record](runs/2026-12-26-eco2.rst)): the change script
+  proves the two changed ports and the new registers' inputs exactly and
+  compares the other sinks on 256 random patterns (sign-off's `equiv` is
+  the proof); five spares whose pins release 2.0's wires cover were found
+  by routing and are left out by a list; the spare OR2s stand about 650 um
+  from the read data buffers, and the read data arcs move by up to
+  +0.863 ns at slow (every budget still holds). The random first-stage
+  model runs only in the project's own simulations; the sign-off bench has
+  plain synchronizers and catches the plain-synchronizer copy on latency
+  alone. The failing BIST comes from the bench's own model of the 512x32
+  memory, which fails every second BIST session on request. In release
+  2.1's bench, `reset_both` judges the random start on a variable of the
+  bench, since a netlist shows too few registers at its outputs before
+  reset ([ECO 2 bench record](runs/2026-12-26-eco2-bench.rst)).
 - Release 2.0's pin table traces port registers through six levels of
   logic only, so the clock and reset pins, `scan_en`, the unread inputs and
   `scan_out[2]` have no register distance in it.
 - Release 1.0 parts only: after a BIST the core must be reset before a
   search or sweep, since lowering `bist_mode` alone leaves the memories on
   their BIST ports. The interface specification and the integration notes
-  keep the rule for those parts. Releases 1.1 and 2.0 are free of it.
+  keep the rule for those parts. Releases 1.1, 2.0 and 2.1 are free of it.
 - In release 1.1 the ECO gate's second input is the BIST clock gate's test
   enable (`scan_en | bist_mode`), so while the chains shift the memories'
   BIST enable follows the register, as in release 1.0. Release 2.0 has the
@@ -107,11 +130,13 @@ Open, and not covered by a sign-off check:
   failing BIST, the ECO stage stops rather than repairs on a timing miss,
   and the rise of 29 timed endpoints was not traced.
 - Five mutants survive in every release (4 of 30, and 1 of 20 in control
-  logic), the same five that release 1.0's sign-off record traces to no
-  effect at a port; the bench may not look inside the design.
+  logic), in releases 1.0 to 2.0 the same five that release 1.0's sign-off
+  record traces to no effect at a port; the bench may not look inside the
+  design. Release 2.1's draw on its patched RTL leaves as many (26 of 30
+  and 19 of 20 caught); whether they are the same five was not compared.
 - The Liberty views give hclk's least period up to 8.5 ps (release 1.0 and
-  1.1) and 7.8 ps (release 2.0) longer than the block's own timing, on the
-  safe side; the view check allows 10 ps. Release 2.0 needed a root buffer
+  1.1) and 7.8 ps (releases 2.0 and 2.1) longer than the block's own
+  timing, on the safe side; the view check allows 10 ps. Release 2.0 needed a root buffer
   on each clock pin for that (see the spares record).
 - The release runs skip the kit's extra DRC rules for a block of this size;
   they passed in the recorded runs. No run checks density.
@@ -160,6 +185,42 @@ sha256 45f59147..., the same in every clone that built it. The release run
 skips the kit's extra DRC rules for a block of this size, and no run checks
 density; the extra rules passed in the recorded runs. Later commits change
 documents and records only.
+
+## Release 2.1 (ECO 2)
+
+Release 2.1 is release 2.0 with ECO 2, a metal-only change on release 2.0's
+routed layout and spare cells ([ECO 2 record](runs/2026-12-26-eco2.rst)),
+for parts of the next tape-out whose base layers are already made. Firmware
+can read the BIST result in STATUS[9:8] instead of from the `bist_done` and
+`bist_fail` pins, and tell these parts from earlier ones by ID[15:8] = 0x01
+(interface specification, section BIST result over the bus). Each flag
+crosses into hclk through its own synchronizer; `bist_done` passes four
+stages, and STATUS[9] reads `bist_fail`'s third stage only while three
+samples of `bist_done` in a row are 1 (specification, section Release 2.1).
+The change is `eco/eco2_rtl.patch` and its test `eco/eco2_tb.patch`, on ECO
+1's patched copies. `make eco2` builds it in `build/eco2/`: the difference
+of the two syntheses is found by value, mapped onto 32 free spare cells,
+stitched into chain 8 and routed on the 83 touched nets only.
+
+| goal or figure | bound | measured | run |
+|---|---|---|---|
+| cells added, removed, moved, resized (base layers, fill included) | 0 each | 0, 0, 0, 0; base layers, pins, pin order and outline frozen | sign-off `frozen`, `goals`, d90d573 |
+| nets routed again | at most the 83 nets that the change touches | 83 | sign-off `goals`, d90d573 |
+| clock | 115 MHz at slow with 5% OCV, hold also at fast | setup +0.403 ns, hold +0.120 ns, as release 2.0; paths through the spares +4.51 ns setup (flow's timer) | sign-off `slack`, d90d573 |
+| function | twelve runs; `bist_status` fails on release 2.0 and on plain synchronizers | twelve runs pass, the twelfth chaining `bist_release` and `bist_status`; `bist_status` with a random first-stage model passes on the patched RTL and on the synthesized and final netlists, fails on release 2.0's RTL and final netlist and on the plain-synchronizer copy | sign-off `bench`, `gatesim`, `faults`; `make bist-status-demo`, d90d573 |
+| equivalence | final netlist equal to the patched synthesis and the patched RTL | both pass | sign-off `equiv`, `rtl`, d90d573 |
+| crossings | the new crossing listed and of its scheme | 14 of 14 items pass | sign-off `crossings`, d90d573 |
+| abstract | equal to release 2.0's | equal byte for byte | `make eco2-views`, d90d573 |
+| Liberty views | agree with the block; moved arcs listed | 28 of 28 within 10 ps; 122 tables at slow and 85 at fast moved by more than 10 ps, listed in the integration notes | `make check-eco2-views`, `make eco2-arcs`, d90d573 |
+| scan | full scan, the new flops on a chain | chain 8 holds 455 registers; all 9 chains shift; capture matches the planned netlist; 3 planted faults seen | own scan checks, d90d573 |
+| own layout checks | as release 2.0, with the list of used spares | slices 828 at 0.00 um, TopMetal2 empty, 0 exception endpoints outside their class, floorplan check passes and fails with a used spare left off the list | `make eco2-layout-checks`, d90d573 |
+| power, IR | (reported), 3% | 43.24 mW; 0.077% | sign-off `power`, `ir`, d90d573 |
+
+Take release 2.1's views from `make eco2-views` (`build/eco2/views/`): the
+abstract is release 2.0's, so a top's floorplan and routing stay, but the
+GDS, netlists, Liberty, parasitics, constraint views and scan chain list are
+new and replace release 2.0's as a set (integration notes, section Release
+2.1).
 
 ## Release 1.1 (ECO 1)
 
@@ -235,8 +296,9 @@ design and the floorplan check. For release 2.0 it runs the flow through the
 spares to detailed placement with its constraint and floorplan checks, the
 pin check on a copy with two bits swapped (which must fail), the
 equivalence of the placed netlist with the patched RTL, the scan shift
-simulation and an early sign-off run. `.ci/run` installs pytest and numpy
-and calls it.
+simulation and an early sign-off run. For release 2.1 it writes ECO 2's
+patched copies and runs its configuration's lock, design and bench checks.
+`.ci/run` installs pytest and numpy and calls it.
 
 | target | what it does |
 |---|---|
@@ -259,7 +321,11 @@ and calls it.
 | `make ci-flow-v2`, `make check-pin-swap-v2`, `make equivalence-placed-v2` | release 2.0's CI flow through detailed placement with its checks, the pin check on a swapped copy, and the equivalence of its placed netlist with the patched RTL |
 | `make port-nets` | port-net wire lengths, overflow and port slacks of both releases at global route |
 | `make pin-table`, `make spare-report`, `make spare-power`, `make doc-tables` | release 2.0's pin table and spare report, the spares' share of the sign-off power, and their copies in `doc/` |
-| `make signoff` | releases 1.0, 1.1 and 2.0 from the RTL, their views and the project's own checks of all three layouts, then `signoff run` on the three configurations one after another (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make eco2`, `make eco2-views`, `make check-eco2-views`, `make eco2-arcs` | release 2.1 in `build/eco2/`: the patched copies, their synthesis, the change on release 2.0's spares, finish, GDS and a picture of the changed area; its views with the abstract compared to release 2.0's; their check; the list of moved Liberty arcs against `doc/liberty_arcs_eco2.rst` (`make eco2-doc-tables` writes it) |
+| `make eco2-layout-checks` | every own check on release 2.1's layout with its own chains: slice, clock and exception reports, TopMetal2, scan shift, capture against the planned netlist, planted capture faults, and the floorplan check with the list of used spares and on a list with one left out |
+| `make bist-status-demo`, `make bist-status-rtl`, `make bist-status-gates` | the `bist_status` runs with the random first-stage model on each design, each with its expected verdict, and the sign-off bench on scratch copies |
+| `make eco2-wires`, `make spare-reach` | the delay of each wire that ECO 2 adds; the spare reach of release 2.0 (about 10 minutes) |
+| `make signoff` | releases 1.0, 1.1, 2.0 and 2.1 from the RTL, their views and the project's own checks of all four layouts, then `signoff run` on the four configurations, two side by side (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make check` | the landing checks |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
