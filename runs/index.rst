@@ -235,3 +235,39 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 at global route, 0 after routing
      - 0 (sign-off DRC)
      - 901,570 (sign-off, release 2.0)
+   * - :doc:`2026-12-26-eco2-bench`
+     - 33d326f
+     - ``bist_status`` with the random first-stage model on release 2.0, the planted copy and ECO 2; sign-off bench on scratch copies: every verdict as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`2026-12-26-eco2` (rounds 1 to 4)
+     - bd56bff
+     - ECO 2 on release 2.0's spares: the router moves 3 to 4 other nets; held, five spare pins have no way in, and those spares are left out
+     - +0.545 (flow)
+     - 0
+     - +0.339 (flow)
+     - 0
+     - 0 (router)
+     - 
+   * - :doc:`2026-12-26-eco2`
+     - 6a9ae43
+     - ECO 2 on release 2.0's spares, working-tree sign-off: every check passes but ``record`` (no row yet)
+     - +0.403 (sign-off)
+     - 0
+     - +0.120 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 901,570 (sign-off)
+   * - :doc:`2026-12-26-spare-reach`
+     - 579f9b8
+     - timing of release 1.0's and 2.0's stage layouts, and of ECO 2's added wires
+     - +0.725, +0.403 (reproduced)
+     - 0
+     - 
+     - 
+     - 
+     - 
