@@ -27,6 +27,20 @@ baltrum_acq_eco1,setup_slack_ns,0.724928
 baltrum_acq_eco1,synth_cells,55084
 baltrum_acq_eco1,timed_endpoints,58584
 baltrum_acq_eco1,wire_length_um,3.36652e+06
+baltrum_acq_eco2,bench_nsss_latency_cycles,333477
+baltrum_acq_eco2,cell_area_um2,901570
+baltrum_acq_eco2,core_area_um2,3.44502e+06
+baltrum_acq_eco2,die_area_um2,3.61241e+06
+baltrum_acq_eco2,excepted_endpoints,15642
+baltrum_acq_eco2,exceptions,28
+baltrum_acq_eco2,hold_slack_ns,0.119637
+baltrum_acq_eco2,max_delays_ns,99.9445
+baltrum_acq_eco2,period_ns,8.695
+baltrum_acq_eco2,power_mw,43.2364
+baltrum_acq_eco2,setup_slack_ns,0.402509
+baltrum_acq_eco2,synth_cells,55044
+baltrum_acq_eco2,timed_endpoints,58621
+baltrum_acq_eco2,wire_length_um,3.36663e+06
 baltrum_acq_v2,bench_nsss_latency_cycles,333477
 baltrum_acq_v2,cell_area_um2,901570
 baltrum_acq_v2,core_area_um2,3.44502e+06
