@@ -332,8 +332,10 @@ Checks on ECO 2's layout
   0.938 ns, skew 0.035 ns in both;
 - exception report with the change's constraint: 0 endpoints outside their
   class in any mode; the change's two exceptions end on the two first
-  stages only (bist mode; the functional and shift modes hold the BIST
-  registers still);
+  stages only, 2 endpoints each in the shift and bist modes and none in the
+  functional mode, where case analysis on ``bist_mode`` holds the BIST
+  controller's clock gate shut (counts from the recorded run of bc3f5e0,
+  run 2026-12-26-release-2.1);
 - TopMetal2 and TopVia2 empty;
 - scan shift through all nine chains at their lengths, chain 8 with 455;
 - scan capture of the final netlist against the netlist that the change

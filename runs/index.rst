@@ -271,3 +271,21 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 
      - 
      - 
+   * - :doc:`2026-12-26-release-2.1` (pass)
+     - bc3f5e0
+     - clean-checkout ``make signoff --record``: SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1
+     - +0.725, +0.725, +0.403, +0.403 (sign-off)
+     - 0
+     - +0.113, +0.113, +0.120, +0.120 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 901,570 (sign-off, releases 2.0 and 2.1)
+   * - :doc:`2026-12-26-release-2.1` (pass)
+     - 4b7658d
+     - clean-checkout ``signoff run signoff/baltrum_acq_eco2.toml --release``: SIGNOFF PASS, release true
+     - +0.403 (sign-off)
+     - 0
+     - +0.120 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 901,570 (sign-off)

@@ -39,7 +39,9 @@ layouts and ended with `SIGNOFF PASS` at all three configurations
 ([release 2.0 record](runs/2026-12-26-release-2.0.rst)). Figures below come
 from that run's sign-off of `signoff/baltrum_acq_v2.toml` unless another
 run is named; the same figures came from the sign-off of the same layout in
-the working tree.
+the working tree, and again from the recorded `make signoff` of commit
+bc3f5e0, which rebuilt the same final DEF
+([release 2.1 record](runs/2026-12-26-release-2.1.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -66,7 +68,7 @@ the working tree.
 | scan | every chain shifts; capture matches the placed netlist | 9 chains (8 x 650 on core_clk, 448 on hclk) shift; 8 random loads match the placed netlist; 3 planted faults change the response | own scan shift and capture simulations, ca465c2 |
 | four-state check | no control output unknown after reset | passes on the patched RTL | own four-state check, ca465c2 |
 | hand-off views | Liberty agrees with the block at its ports; new abstract | 28 of 28 within 10 ps (hclk's least period 7.8 ps longer at slow); abstract differs from release 1.0's | `make check-v2-views`, ca465c2 |
-| CI | about 20 minutes | 17 steps pass in 6.7 minutes on a clean clone with an empty HOME (11.7 minutes on 50df583 beside two sign-off runs) | `.ci/run`, daca2f6 |
+| CI | about 20 minutes | 19 steps pass in 8.2 minutes on a clean clone with an empty HOME, beside the recorded sign-off's builds (release 2.0 alone: 17 steps in 6.7 minutes on daca2f6) | `.ci/run`, bc3f5e0 |
 
 ## What is closed and what is open
 
@@ -202,19 +204,31 @@ The change is `eco/eco2_rtl.patch` and its test `eco/eco2_tb.patch`, on ECO
 of the two syntheses is found by value, mapped onto 32 free spare cells,
 stitched into chain 8 and routed on the 83 touched nets only.
 
+**Release 2.1 is signed off.** The recorded `make signoff
+SIGNOFF_FLAGS=--record` of a clean checkout of commit bc3f5e0, with the
+lock folder beside it, rebuilt all four releases from the RTL, ran every own
+check on their layouts and ended with `SIGNOFF PASS` at all four
+configurations; its release 2.1 rows of `runs/signoff.csv` are commit
+4b7658d. On a fresh clone of 4b7658d, `make eco2` and then `signoff run
+signoff/baltrum_acq_eco2.toml --release` ended with `SIGNOFF PASS`, release
+true, the recorded figures matched and nothing open. Both built the final
+DEF with sha256 6fc01c27... ([release 2.1 record](runs/2026-12-26-release-2.1.rst)).
+The figures below come from the recorded run of bc3f5e0; later commits
+change documents and records only.
+
 | goal or figure | bound | measured | run |
 |---|---|---|---|
-| cells added, removed, moved, resized (base layers, fill included) | 0 each | 0, 0, 0, 0; base layers, pins, pin order and outline frozen | sign-off `frozen`, `goals`, d90d573 |
-| nets routed again | at most the 83 nets that the change touches | 83 | sign-off `goals`, d90d573 |
-| clock | 115 MHz at slow with 5% OCV, hold also at fast | setup +0.403 ns, hold +0.120 ns, as release 2.0; paths through the spares +4.51 ns setup (flow's timer) | sign-off `slack`, d90d573 |
-| function | twelve runs; `bist_status` fails on release 2.0 and on plain synchronizers | twelve runs pass, the twelfth chaining `bist_release` and `bist_status`; `bist_status` with a random first-stage model passes on the patched RTL and on the synthesized and final netlists, fails on release 2.0's RTL and final netlist and on the plain-synchronizer copy | sign-off `bench`, `gatesim`, `faults`; `make bist-status-demo`, d90d573 |
-| equivalence | final netlist equal to the patched synthesis and the patched RTL | both pass | sign-off `equiv`, `rtl`, d90d573 |
-| crossings | the new crossing listed and of its scheme | 14 of 14 items pass | sign-off `crossings`, d90d573 |
-| abstract | equal to release 2.0's | equal byte for byte | `make eco2-views`, d90d573 |
-| Liberty views | agree with the block; moved arcs listed | 28 of 28 within 10 ps; 122 tables at slow and 85 at fast moved by more than 10 ps, listed in the integration notes | `make check-eco2-views`, `make eco2-arcs`, d90d573 |
-| scan | full scan, the new flops on a chain | chain 8 holds 455 registers; all 9 chains shift; capture matches the planned netlist; 3 planted faults seen | own scan checks, d90d573 |
-| own layout checks | as release 2.0, with the list of used spares | slices 828 at 0.00 um, TopMetal2 empty, 0 exception endpoints outside their class, floorplan check passes and fails with a used spare left off the list | `make eco2-layout-checks`, d90d573 |
-| power, IR | (reported), 3% | 43.24 mW; 0.077% | sign-off `power`, `ir`, d90d573 |
+| cells added, removed, moved, resized (base layers, fill included) | 0 each | 0, 0, 0, 0; base layers, pins, pin order and outline frozen | sign-off `frozen`, `goals`, bc3f5e0 |
+| nets routed again | at most the 83 nets that the change touches | 83 | sign-off `goals`, bc3f5e0 |
+| clock | 115 MHz at slow with 5% OCV, hold also at fast | setup +0.403 ns, hold +0.120 ns, as release 2.0; paths through the spares +4.51 ns setup (flow's timer) | sign-off `slack`, bc3f5e0 |
+| function | twelve runs; `bist_status` fails on release 2.0 and on plain synchronizers | twelve runs pass, the twelfth chaining `bist_release` and `bist_status`; `bist_status` with a random first-stage model passes on the patched RTL and on the synthesized and final netlists, fails on release 2.0's RTL and final netlist and on the plain-synchronizer copy | sign-off `bench`, `gatesim`, `faults`; `make bist-status-demo`, bc3f5e0 |
+| equivalence | final netlist equal to the patched synthesis and the patched RTL | both pass | sign-off `equiv`, `rtl`, bc3f5e0 |
+| crossings | the new crossing listed and of its scheme | 14 of 14 items pass | sign-off `crossings`, bc3f5e0 |
+| abstract | equal to release 2.0's | equal byte for byte | `make eco2-views`, bc3f5e0 |
+| Liberty views | agree with the block; moved arcs listed | 28 of 28 within 10 ps; 122 tables at slow and 85 at fast moved by more than 10 ps, listed in the integration notes | `make check-eco2-views`, `make eco2-arcs`, bc3f5e0 |
+| scan | full scan, the new flops on a chain | chain 8 holds 455 registers; all 9 chains shift; capture matches the planned netlist; 3 planted faults seen | own scan checks, bc3f5e0 |
+| own layout checks | as release 2.0, with the list of used spares | slices 828 at 0.00 um, TopMetal2 empty, 0 exception endpoints outside their class, floorplan check passes and fails with a used spare left off the list | `make eco2-layout-checks`, bc3f5e0 |
+| power, IR | (reported), 3% | 43.24 mW; 0.077% | sign-off `power`, `ir`, bc3f5e0 |
 
 Take release 2.1's views from `make eco2-views` (`build/eco2/views/`): the
 abstract is release 2.0's, so a top's floorplan and routing stay, but the
@@ -331,7 +345,8 @@ patched copies and runs its configuration's lock, design and bench checks.
 `build/` may be a link to a folder under `/var/cache`. Every stage is redone
 when the content of its inputs changes. From the floorplan to the GDS each
 release's flow takes about 3 minutes at 4 threads and the ECO under a minute,
-and `make signoff` about 150 minutes, most of it in the three runs' DRC decks.
+and `make signoff` about 110 minutes, most of it in the four runs' DRC decks
+(bc3f5e0).
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
