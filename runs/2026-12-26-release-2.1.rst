@@ -48,6 +48,10 @@ judged the lock:
      - ``.ci/run`` with an empty HOME
      - 19 steps pass in 492 s (8.2 minutes), while the recorded run above
        built its first releases on the same machine
+   * - CI
+     - 242bd64
+     - ``.ci/run`` with an empty HOME
+     - 19 steps pass in 428 s (7.1 minutes), the machine otherwise idle
 
 The recorded ``make signoff`` rebuilt releases 1.0, 1.1, 2.0 and 2.1 from
 the RTL, wrote and checked the four releases' views, ran every own check on

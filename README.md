@@ -68,7 +68,7 @@ bc3f5e0, which rebuilt the same final DEF
 | scan | every chain shifts; capture matches the placed netlist | 9 chains (8 x 650 on core_clk, 448 on hclk) shift; 8 random loads match the placed netlist; 3 planted faults change the response | own scan shift and capture simulations, ca465c2 |
 | four-state check | no control output unknown after reset | passes on the patched RTL | own four-state check, ca465c2 |
 | hand-off views | Liberty agrees with the block at its ports; new abstract | 28 of 28 within 10 ps (hclk's least period 7.8 ps longer at slow); abstract differs from release 1.0's | `make check-v2-views`, ca465c2 |
-| CI | about 20 minutes | 19 steps pass in 8.2 minutes on a clean clone with an empty HOME, beside the recorded sign-off's builds (release 2.0 alone: 17 steps in 6.7 minutes on daca2f6) | `.ci/run`, bc3f5e0 |
+| CI | about 20 minutes | 19 steps pass in 7.1 minutes on a clean clone with an empty HOME on an idle machine (242bd64), and in 8.2 minutes beside the recorded sign-off's builds (bc3f5e0) | `.ci/run`, 242bd64 |
 
 ## What is closed and what is open
 
