@@ -71,6 +71,7 @@ $(eval $(call stage,final,finish.tcl,eco,$(CORNER_INPUTS),$(FINAL_SETTINGS)))
 include flow/release2.mk
 include flow/eco2.mk
 include flow/eco2_bench.mk
+include power/power.mk
 
 # Stream the final layout with the kit's cell and macro layouts
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE

@@ -289,3 +289,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 after routing
      - 0 (sign-off DRC)
      - 901,570 (sign-off)
+   * - :doc:`2026-12-26-power-baseline`
+     - (this record's commit)
+     - release 2.0's power by phase of the reference acquisition, with the phase power runs on its final layout and sign-off's typical SPEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
