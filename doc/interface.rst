@@ -379,16 +379,24 @@ have the bits.
    * - field
      - releases 1.0, 1.1 and 2.0
      - release 2.1
+     - release 3.0
    * - ID[15:8]
      - 0x00
      - 0x01
+     - 0x02
    * - STATUS[8] bist_done
      - reads 0
      - ``bist_done``, synchronized into hclk
+     - as release 2.1
    * - STATUS[9] bist_fail
      - reads 0
      - ``bist_fail``, valid while STATUS[8] reads 1, reads 0 while STATUS[8]
        reads 0
+     - as release 2.1
+
+Release 3.0 behaves as release 2.1 at every port and register. It draws
+less power, and every configuration and result register keeps its value
+through a BIST, as in earlier releases.
 
 Read ID[15:8] before you trust STATUS[9:8]. A revision of 0x00 means that
 the bits are not implemented and read 0. On such a part a reading of 00
