@@ -74,7 +74,7 @@ include flow/eco2_bench.mk
 include power/power.mk
 include flow/v3_sources.mk
 include tools/v3.mk
--include flow/release3.mk
+include flow/release3.mk
 
 # Stream the final layout with the kit's cell and macro layouts
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE

@@ -253,13 +253,75 @@ def check_spares(prefix, cells, directions, loads, net_of):
           f"{tied} tied inputs, {unloaded} unloaded outputs")
 
 
+def read_spare_rules(path):
+    """Spare rules of a release: cluster and cell counts, blocked rows, areas that must or must not hold spares."""
+    rules = {"blocked": [], "clusters_in": [], "no_spares": []}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            if words[0] in ("clusters", "cells") and len(words) == 2:
+                rules[words[0]] = int(words[1])
+            elif words[0] in ("blocked", "no-spares") and len(words) == 6:
+                rules[words[0].replace("-", "_")].append((words[1], tuple(float(v) for v in words[2:])))
+            elif words[0] == "clusters-in" and len(words) == 7:
+                rules["clusters_in"].append((words[1], tuple(float(v) for v in words[2:6]), int(words[6])))
+            else:
+                raise ValueError
+        except ValueError:
+            sys.exit(f"check_floorplan: FAIL: {path} line {number} not read: {line.strip()}")
+    if "clusters" not in rules or "cells" not in rules:
+        sys.exit(f"check_floorplan: FAIL: {path} gives no cluster or cell count")
+    return rules
+
+
+def check_spare_rules(rules, prefix, cells, dbu):
+    """Hold the spares and the blocked rows to a release's own rules."""
+    spares = {name: cell for name, cell in cells.items() if name.startswith(prefix)}
+    clusters = {}
+    for name, cell in spares.items():
+        match = re.fullmatch(rf"{re.escape(prefix)}(\d+_\d+)_\w+", name)
+        if match:
+            box = clusters.setdefault(match.group(1), list(cell[1:5]))
+            box[:] = [min(box[0], cell[1]), min(box[1], cell[2]), max(box[2], cell[3]), max(box[3], cell[4])]
+    check(len(clusters) == rules["clusters"], f"spare clusters: {len(clusters)} (rules: {rules['clusters']})")
+    check(len(spares) == rules["cells"], f"spare cells: {len(spares)} (rules: {rules['cells']})")
+
+    def inside(box, area):
+        return area[0] <= box[0] and box[2] <= area[2] and area[1] <= box[1] and box[3] <= area[3]
+
+    def overlaps(box, area):
+        return box[0] < area[2] and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]
+
+    for label, area in rules["blocked"]:
+        area = [round(v * dbu) for v in area]
+        found = sorted(name for name, cell in cells.items() if not cell[6] and not re.match(r"sg13g2_(fill|decap)", cell[0])
+                       and overlaps(cell[1:5], area))
+        check(not found, f"no cell in the blocked rows {label} ({len(found)} found"
+              + (f": {', '.join(found[:5])}" if found else "") + ")")
+    for label, area, least in rules["clusters_in"]:
+        area = [round(v * dbu) for v in area]
+        held = sorted(cluster for cluster, box in clusters.items() if inside(box, area))
+        check(len(held) >= least, f"{label} holds at least {least} spare clusters ({len(held)}"
+              + (f": {', '.join(held)}" if held else "") + ")")
+    for label, area in rules["no_spares"]:
+        area = [round(v * dbu) for v in area]
+        found = sorted(cluster for cluster, box in clusters.items() if overlaps(box, area))
+        check(not found, f"no spare cluster in {label} ({len(found)} found" + (f": {', '.join(found[:5])}" if found else "") + ")")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--pin-plan", metavar="FILE", help="pin plan to hold every signal pin to")
     parser.add_argument("--spare-prefix", metavar="PREFIX", help="name prefix of the spare cells")
+    parser.add_argument("--spare-rules", metavar="FILE", help="the release's spare rules: counts, blocked rows, areas")
     args = parser.parse_args()
+    if args.spare_rules and not args.spare_prefix:
+        sys.exit("check_floorplan: FAIL: --spare-rules needs --spare-prefix")
+    rules = read_spare_rules(args.spare_rules) if args.spare_rules else None
     env = os.environ
     print(f"check_floorplan: {args.def_path}")
     text = open(args.def_path).read()
@@ -413,6 +475,8 @@ def main():
     check(not plain, f"no flop left without scan ({len(plain)})")
     if args.spare_prefix:
         check_spares(args.spare_prefix, cells, directions, loads, net_of)
+    if rules:
+        check_spare_rules(rules, args.spare_prefix, cells, dbu)
 
     if failures:
         print(f"check_floorplan: {len(failures)} checks failed")

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=os.environ.get("LEF_FILES", "").split(),
                         help="LEF files of the cells and macros (default: $LEF_FILES)")
     parser.add_argument("--output", help="report to write")
+    parser.add_argument("--access", metavar="TECH_LEF", help="check the pin access of every spare on the DEF's "
+                        "routing, with this technology LEF, and fail if a pin has no free landing")
     parser.add_argument("--power", help="per-instance power table of a power analysis (instance, cell, internal_w, "
                         "switching_w, leakage_w, total_w), to give the spares' share")
     args = parser.parse_args()
@@ -176,12 +178,20 @@ def main():
         lines += ["", f"Power of {args.power} (W):", f"{'':8s} {'internal':>12s} {'switching':>12s} {'leakage':>12s} {'total':>12s}"]
         for key in ("all", "spares"):
             lines.append(f"{key:8s} " + " ".join(f"{value:12.4e}" for value in totals[key]))
+    blocked = 0
+    if args.access:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import spare_access
+        access, blocked = spare_access.check_access(args.def_path, args.prefix, args.access, args.lef)
+        lines += [""] + access
     report = "\n".join(lines) + "\n"
     print(report, end="")
     if args.output:
         with open(args.output, "w") as output:
             output.write(report)
         print(f"spare report: written to {args.output}")
+    if blocked:
+        fail(f"{blocked} spare pins have no free landing")
 
 
 if __name__ == "__main__":

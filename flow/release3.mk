@@ -1,0 +1,125 @@
+# Release 3.0: release 2.0's flow with the rows below the column blocked, spares in the bank channels, sign-off's via
+# resistance in the extraction and two power levers, on release 3.0's synthesis
+# Outline, pin plan, macro placement, power grid and slice placement are release 2.0's. Stages that differ run
+# scripts of their own (flow/*_v3.tcl); the others run release 2.0's scripts unchanged. V3_DIR and V3_NETLIST (or
+# V3_SRC) may be given on the command line to lay out another netlist in another folder.
+
+include flow/settings_v3.mk
+
+$(V3_DIR):
+	mkdir -p $@
+
+# A stage of release 3.0: name, script, upstream stage, extra inputs, settings
+v3_stage = $(call stage_in,$(1),$(2),$(3),$(4),$(5),$(V3_DIR),$(V3_NETLIST))
+
+SPARES_V3_SETTINGS = SPARE_PREFIX SPARE_PITCH SPARE_MIX SPARE_TIE_CELL SPARE_TIE_PIN SPARE_TIE_FANOUT SPARE_IN_CHANNELS \
+  SPARE_SLICE_CLEARANCE
+KEEPOUT_SETTINGS = SPARE_PREFIX SPARE_PIN_KEEPOUT SPARE_KEEPOUT_LAYERS SPARE_KEEPOUT_WIDTH TRACKS_X_PITCH
+CTS_V3_SETTINGS = $(CTS_SETTINGS) CLOCK_GATE_TO_SINKS V3_CTS_CLUSTER_DIAMETER V3_EXTRA_SDC
+GLOBAL_ROUTE_V3_SETTINGS = $(GLOBAL_ROUTE_SETTINGS) V3_GRT_ADJUST_METAL2 VIA_RESISTANCE POWER_RECOVERY POWER_RECOVERY_MARGIN SETUP_GOAL SPARE_PREFIX V3_EXTRA_SDC
+V3_CORNER_INPUTS = $(CORNER_INPUTS) $(V3_EXTRA_SDC)
+
+$(eval $(call v3_stage,floorplan,floorplan.tcl,,$(OUTLINE_FILE),$(FLOORPLAN_SETTINGS)))
+$(eval $(call v3_stage,blockages,blockages_v3.tcl,floorplan,,BLOCKED_ROWS_BELOW_COLUMN))
+$(eval $(call v3_stage,scan_swap,scan_swap.tcl,blockages,,SCAN_SWAP))
+$(eval $(call v3_stage,grid,grid.tcl,scan_swap,,$(GRID_SETTINGS)))
+$(eval $(call v3_stage,pins,pins_v2.tcl,grid,$(V2_PIN_PLAN),V2_PIN_PLAN MACRO_HALO))
+$(eval $(call v3_stage,slices,slices.tcl,pins,flow/slice_slots.tcl,$(SLICES_SETTINGS)))
+$(eval $(call v3_stage,place_initial,place_initial.tcl,slices,,PLACE_DENSITY))
+$(eval $(call v3_stage,scan_stitch,scan_stitch.tcl,place_initial,,$(SCAN_STITCH_SETTINGS)))
+$(eval $(call v3_stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),$(GLOBAL_PLACE_SETTINGS)))
+$(eval $(call v3_stage,spares,spares_v3.tcl,global_place,flow/slice_slots.tcl,$(SPARES_V3_SETTINGS)))
+$(eval $(call v3_stage,detail_place,detail_place.tcl,spares,$(FLOW_SDC_FILES) flow/slice_slots.tcl,$(DETAIL_PLACE_SETTINGS)))
+$(eval $(call v3_stage,cts,cts_v3.tcl,detail_place,$(V3_CORNER_INPUTS) flow/slice_slots.tcl,$(CTS_V3_SETTINGS)))
+$(eval $(call v3_stage,clock_root,clock_root.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) CLOCK_PORTS CLOCK_ROOT_CELL))
+$(eval $(call v3_stage,global_route,global_route_v3.tcl,clock_root,$(V3_CORNER_INPUTS),$(GLOBAL_ROUTE_V3_SETTINGS)))
+$(eval $(call v3_stage,detail_route,detail_route_v3.tcl,global_route,$(V3_CORNER_INPUTS) $(V3_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS) VIA_RESISTANCE V3_EXTRA_SDC $(KEEPOUT_SETTINGS)))
+$(eval $(call v3_stage,eco,eco_v3.tcl,detail_route,$(V3_CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN VIA_RESISTANCE V3_EXTRA_SDC))
+$(eval $(call v3_stage,final,finish_v3.tcl,eco,$(V3_CORNER_INPUTS),$(FINAL_SETTINGS) VIA_RESISTANCE SPARE_PREFIX V3_EXTRA_SDC))
+
+# Stream the final layout with the kit's cell and macro layouts
+$(V3_DIR)/gds.stamp: $(V3_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/gds.py $(V3_DIR)/final.def $(GDS_FILES) \
+	  --outputs $(V3_DIR)/final.gds \
+	  -- $(PYTHON_EXE) flow/gds.py --def $(V3_DIR)/final.def --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  --lef $(TECH_LEF) $(LEF_FILES) --gds $(GDS_FILES) --top $(DESIGN) --output $(V3_DIR)/final.gds
+
+# Time the final layout on the open extractor's parasitics, each mode and corner in a session of its own
+$(V3_DIR)/final_timing.stamp: $(V3_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/final_timing_v3.tcl $(V3_DIR)/final.def $(V3_CORNER_INPUTS) \
+	  --values $(foreach v,TIMING_MODES RCX_RULES SPEF_SCALE_SLOW SPEF_SCALE_FAST V3_EXTRA_SDC,'$(v)=$($(v))') \
+	  --outputs $(V3_DIR)/final.open.timing.txt $(V3_DIR)/final.open.slow.spef $(V3_DIR)/final.open.fast.spef \
+	  -- bash -c 'set -e; rm -f $(V3_DIR)/final.open.*; for mode in $(TIMING_MODES); do for corner in slow fast; do \
+	    STAGE_DIR=$(V3_DIR) STAGE_INPUT_DEF=$(V3_DIR)/final.def FINAL_MODE=$$mode FINAL_CORNER=$$corner \
+	    openroad -threads $(NUM_CORES) -no_splash -exit -log $(V3_DIR)/final_timing_$${mode}_$$corner.log \
+	      flow/final_timing_v3.tcl > /dev/null; tail -1 $(V3_DIR)/final.open.timing.txt; done; done'
+
+# Draw the placed and the routed design
+$(V3_DIR)/picture.stamp: $(V3_DIR)/detail_place.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/picture.tcl $(V3_DIR)/detail_place.def \
+	  --outputs $(V3_DIR)/placed.png \
+	  -- env QT_QPA_PLATFORM=offscreen STAGE_DIR=$(V3_DIR) STAGE_INPUT_DEF=$(V3_DIR)/detail_place.def \
+	  openroad -threads $(NUM_CORES) -no_splash -exit -log $(V3_DIR)/picture.log flow/picture.tcl
+
+$(V3_DIR)/route_picture.stamp: $(V3_DIR)/final.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ --inputs flow/route_picture.tcl $(V3_DIR)/final.def \
+	  --outputs $(V3_DIR)/routed.png \
+	  -- env QT_QPA_PLATFORM=offscreen STAGE_DIR=$(V3_DIR) STAGE_INPUT_DEF=$(V3_DIR)/final.def \
+	  openroad -threads $(NUM_CORES) -no_splash -exit -log $(V3_DIR)/route_picture.log flow/route_picture.tcl
+
+.PHONY: v3-place v3-route ci-flow-v3 constraint-check-v3 check-floorplan-v3 check-floorplan-v3-faults check-floorplan-v2-rules \
+  equivalence-placed-v3 v3-layout-checks v3-pin-table v3-spare-report v3-spare-reach
+v3-place: $(V3_DIR)/detail_place.stamp $(V3_DIR)/picture.stamp
+v3-route: $(V3_DIR)/gds.stamp $(V3_DIR)/route_picture.stamp $(V3_DIR)/final_timing.stamp
+
+# CI's flow of release 3.0: through detailed placement, with its constraint and floorplan checks
+constraint-check-v3: $(V3_DIR)/global_place.stamp
+	$(MAKE) constraint-check STAGE_DIR=$(V3_DIR) PNR_NETLIST=$(V3_NETLIST)
+
+V3_PLACED_DEF ?= $(V3_DIR)/detail_place.def
+check-floorplan-v3:
+	$(PYTHON) scripts/check_floorplan.py --def $(V3_PLACED_DEF) --chains $(V3_DIR)/scan_chains.txt \
+	  --pin-plan $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX) --spare-rules $(V3_SPARE_RULES)
+
+ci-flow-v3: $(V3_DIR)/detail_place.stamp constraint-check-v3 check-floorplan-v3
+
+# Release 2.0's floorplan check with its own spare rules, which release 2.0's targets do not pass yet
+V2_SPARE_RULES = flow/spare_rules_v2.txt
+check-floorplan-v2-rules:
+	$(PYTHON) scripts/check_floorplan.py --def $(V2_PLACED_DEF) --chains $(V2_DIR)/scan_chains.txt \
+	  --pin-plan $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX) --spare-rules $(V2_SPARE_RULES)
+
+# The spare rules must fail on copies of the placed DEF with one cluster taken out and with a cell in the blocked rows
+check-floorplan-v3-faults: $(V3_DIR)/detail_place.stamp
+	SPARE_FAULT_WORK=$(V3_DIR)/spare_faults scripts/check_spare_faults.sh $(V3_DIR)/detail_place.def \
+	  $(V3_DIR)/scan_chains.txt $(V2_PIN_PLAN) $(SPARE_PREFIX) $(V3_SPARE_RULES)
+
+# Prove release 3.0's placed netlist, with its chains and spares, equal to its RTL
+equivalence-placed-v3: $(V3_DIR)/detail_place.stamp
+	$(MAKE) equivalence EQUIV_NETLIST=$(V3_DIR)/detail_place.v EQUIV_SCAN=1 EQUIV_DIR=$(V3_DIR)/equivalence \
+	  EQUIV_RTL_DIR=$(V3_SRC)/rtl SYNTH_DIR=$(V3_SYNTH_DIR)
+
+# Pin table and spare report of the final layout
+v3-pin-table: $(V3_DIR)/final.stamp
+	$(PYTHON) scripts/pin_table.py --def $(V3_DIR)/final.def --plan $(V2_PIN_PLAN) --compare $(V2_DIR)/final.def \
+	  --output $(V3_DIR)/pin_table.rst
+
+v3-spare-report: $(V3_DIR)/final.stamp
+	$(PYTHON) scripts/spare_report.py --def $(V3_DIR)/final.def --prefix $(SPARE_PREFIX) --access $(TECH_LEF) \
+	  --output $(V3_DIR)/spare_report.txt
+
+# Every own check of release 2.0, on release 3.0's layout, with its own chains, placed netlist and spare rules
+v3-layout-checks: $(V3_DIR)/gds.stamp
+	$(MAKE) layout-checks LAYOUT_DIR=$(V3_DIR) LAYOUT_CHAINS=$(V3_DIR)/scan_chains.txt
+	$(MAKE) scan-capture CAPTURE_DIR=$(V3_DIR)
+	$(MAKE) check-floorplan-v3 V3_PLACED_DEF=$(V3_DIR)/final.def
+	$(MAKE) v3-pin-table
+	$(MAKE) v3-spare-report
+
+# Spare reach of release 3.0 on its final layout, with release 2.0 beside it (record 2026-12-26-spare-reach)
+V3_REACH_RELEASES ?= 2.0=$(V2_DIR) 3.0=$(V3_DIR)
+v3-spare-reach: $(V3_DIR)/final.stamp
+	$(PYTHON) scripts/spare_reach.py $(addprefix --release ,$(V3_REACH_RELEASES)) --spares 3.0 \
+	  --trace 'u_bins.u_bank2.u_macro/A_DIN[9]' 'u_bins.u_bank3.rdata_q[5]$$_DFFE_PP0P_->u_bins.u_bank2.u_macro/A_DIN[9]' \
+	    'u_bins.u_bank0.u_macro/A_DIN[56]' \
+	  --work $(V3_DIR)/reach --output $(V3_DIR)/reach/spare_reach.txt --threads $(NUM_CORES)
