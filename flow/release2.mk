@@ -58,9 +58,10 @@ constraint-check-v2: $(V2_DIR)/global_place.stamp
 	$(MAKE) constraint-check STAGE_DIR=$(V2_DIR) PNR_NETLIST=$(V2_NETLIST)
 
 V2_PLACED_DEF ?= $(V2_DIR)/detail_place.def
+V2_SPARE_RULES = flow/spare_rules_v2.txt
 check-floorplan-v2:
 	$(PYTHON) scripts/check_floorplan.py --def $(V2_PLACED_DEF) --chains $(V2_DIR)/scan_chains.txt \
-	  --pin-plan $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX)
+	  --pin-plan $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX) --spare-rules $(V2_SPARE_RULES)
 
 ci-flow-v2: $(V2_DIR)/detail_place.stamp constraint-check-v2 check-floorplan-v2
 

@@ -67,7 +67,7 @@ $(V3_DIR)/route_picture.stamp: $(V3_DIR)/final.stamp FORCE
 	  -- env QT_QPA_PLATFORM=offscreen STAGE_DIR=$(V3_DIR) STAGE_INPUT_DEF=$(V3_DIR)/final.def \
 	  openroad -threads $(NUM_CORES) -no_splash -exit -log $(V3_DIR)/route_picture.log flow/route_picture.tcl
 
-.PHONY: v3-place v3-route ci-flow-v3 constraint-check-v3 check-floorplan-v3 check-floorplan-v3-faults check-floorplan-v2-rules \
+.PHONY: v3-place v3-route ci-flow-v3 constraint-check-v3 check-floorplan-v3 check-floorplan-v3-faults \
   equivalence-placed-v3 v3-layout-checks v3-pin-table v3-spare-report v3-spare-reach
 v3-place: $(V3_DIR)/detail_place.stamp $(V3_DIR)/picture.stamp
 v3-route: $(V3_DIR)/gds.stamp $(V3_DIR)/route_picture.stamp $(V3_DIR)/final_timing.stamp
@@ -82,12 +82,6 @@ check-floorplan-v3:
 	  --pin-plan $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX) --spare-rules $(V3_SPARE_RULES)
 
 ci-flow-v3: $(V3_DIR)/detail_place.stamp constraint-check-v3 check-floorplan-v3
-
-# Release 2.0's floorplan check with its own spare rules, which release 2.0's targets do not pass yet
-V2_SPARE_RULES = flow/spare_rules_v2.txt
-check-floorplan-v2-rules:
-	$(PYTHON) scripts/check_floorplan.py --def $(V2_PLACED_DEF) --chains $(V2_DIR)/scan_chains.txt \
-	  --pin-plan $(V2_PIN_PLAN) --spare-prefix $(SPARE_PREFIX) --spare-rules $(V2_SPARE_RULES)
 
 # The spare rules must fail on copies of the placed DEF with one cluster taken out and with a cell in the blocked rows
 check-floorplan-v3-faults: $(V3_DIR)/detail_place.stamp

@@ -265,8 +265,7 @@ Not checked
   metal-only route would meet next to a pin are not found.
 - The exception report reads only the modes' own constraints, so the two
   exceptions of ``eco/eco2.sdc`` are not counted.
-- Release 2.0's own targets still run its floorplan check without spare
-  rules. ``make check-floorplan-v2-rules`` runs it with
+- Release 2.0's floorplan check (``make check-floorplan-v2``) now takes
   ``flow/spare_rules_v2.txt`` and passes on its placed and final DEFs.
 - Releases 1.0 to 2.1 were not rebuilt here. No file that their stages
   read was changed.
