@@ -13,6 +13,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 typical_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 threads=${PHASE_SIM_THREADS:-4}
+# The workload bench serves the calibration only
+benches=${PHASE_SIM_BENCHES:-phase workload}
 # Poppy's four-state run of the netlist covers about 1.1 us of an active phase a second (three runs side by side),
 # which puts the capture (6.2 ms) near an hour and a half, so Verilator runs the phases by default
 # (PHASE_SIM_ENGINE=poppy for the other).
@@ -28,8 +30,8 @@ if [ "$1" = build ]; then
   # drop the fill cells, which have no pins
   grep -v '^ *sg13g2_fill_[0-9]* [^ ]* ();$' "$netlist" > "$build/netlist.v"
 
-  # list the sources of both benches
-  for bench in phase workload; do
+  # list the sources of the benches
+  for bench in $benches; do
     if [ $bench = workload ]; then
       echo "$root/build/eco/tb/baltrum_acq_tb.sv"
       echo "$root/power/workload_trace.sv"
@@ -47,7 +49,7 @@ if [ "$1" = build ]; then
   done
 
   if [ "$engine" = poppy ]; then
-    for bench in phase workload; do
+    for bench in $benches; do
       { echo "$cells/sg13g2_stdcell.v"; echo "$cells/sg13g2_udp.v"; } >> "$build/$bench.f"
     done
     echo "$engine" > "$build/engine"
@@ -57,11 +59,11 @@ if [ "$1" = build ]; then
   # Verilator takes no user primitives, so the cells are modelled from the typical Liberty, and the clock gate,
   # which the Liberty gives as a state table, by hand.
   yosys -q -p "read_liberty -ignore_miss_func $typical_lib; write_verilog -noattr $build/cells.v"
-  for bench in phase workload; do
+  for bench in $benches; do
     { echo "$build/cells.v"; echo "$root/power/sg13g2_slgcp_1.v"; } >> "$build/$bench.f"
   done
 
-  for bench in phase workload; do
+  for bench in $benches; do
     top=phase_tb
     [ $bench = workload ] && top=workload_trace
     echo "phase_sim_run: building the $bench bench in $build/$bench"
