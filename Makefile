@@ -362,12 +362,13 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 
-# Rebuild releases 1.0, 1.1, 2.0 and 2.1 from the RTL and sign them off
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The four configurations are signed off side
+# Rebuild releases 1.0, 1.1, 2.0, 2.1 and 3.0 from the RTL and sign them off
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The five configurations are signed off side
 # by side, SIGNOFF_JOBS at a time (a sign-off's DRC takes about 14 GB), each with its log in build/signoff_logs,
-# and the target fails if any fails.
+# while the phase power simulations of releases 2.0 and 3.0 run. The energy check then takes sign-off's parasitics,
+# and the target fails if any step fails.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_v2 $(DESIGN)_eco2
+SIGNOFF_CONFIGS = $(DESIGN)_v3 $(DESIGN)_v2 $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
@@ -396,10 +397,21 @@ signoff:
 	$(MAKE) eco2-layout-checks
 	XCHECK_RTL=$(CURDIR)/$(ECO2_DIR)/rtl XCHECK_WORK=$(CURDIR)/$(ECO2_DIR)/xcheck scripts/xcheck.sh
 	$(MAKE) bist-status-demo
+	$(MAKE) v3-route
+	$(MAKE) v3-views
+	$(MAKE) check-v3-views
+	$(MAKE) v3-arcs
+	$(MAKE) v3-layout-checks
+	$(MAKE) v3-xcheck
+	$(MAKE) bist-status-v3
+	$(MAKE) v3-spare-reach V3_REACH_RELEASES=3.0=$(V3_DIR)
 	mkdir -p build/signoff_logs
 	status=0; \
+	$(MAKE) energy-activity > build/signoff_logs/energy_activity.log 2>&1 & activity=$$!; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
 	  sh -c 'signoff run signoff/CONFIG.toml $(SIGNOFF_FLAGS) > build/signoff_logs/CONFIG.log 2>&1' || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 build/signoff_logs/$$config.log)"; done; \
+	wait $$activity || { echo "energy activity: FAIL, see build/signoff_logs/energy_activity.log"; status=1; }; \
 	$(MAKE) spare-power || status=1; \
+	$(MAKE) energy || status=1; \
 	exit $$status

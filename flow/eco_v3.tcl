@@ -31,11 +31,12 @@ report_scenes
 
 # Repair the last slew, setup and hold misses
 # Only new and resized cells move, and the routes of the nets they touch are made again. The extraction
-# here is nominal, and sign-off's slow corner adds 12% of capacitance, so setup is repaired with a margin.
+# here is nominal, and sign-off's slow corner adds 12% of capacitance, so setup is repaired with a margin that
+# also holds release 3.0's setup goal.
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(V3_ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,7 @@ $(eval $(call v3_stage,blockages,blockages_v3.tcl,floorplan,,BLOCKED_ROWS_BELOW_
 $(eval $(call v3_stage,scan_swap,scan_swap.tcl,blockages,,SCAN_SWAP))
 $(eval $(call v3_stage,grid,grid.tcl,scan_swap,,$(GRID_SETTINGS)))
 $(eval $(call v3_stage,pins,pins_v2.tcl,grid,$(V2_PIN_PLAN),V2_PIN_PLAN MACRO_HALO))
-$(eval $(call v3_stage,slices,slices.tcl,pins,flow/slice_slots.tcl,$(SLICES_SETTINGS)))
+$(eval $(call v3_stage,slices,slices_v3.tcl,pins,flow/slice_slots.tcl,$(SLICES_SETTINGS)))
 $(eval $(call v3_stage,place_initial,place_initial.tcl,slices,,PLACE_DENSITY))
 $(eval $(call v3_stage,scan_stitch,scan_stitch.tcl,place_initial,,$(SCAN_STITCH_SETTINGS)))
 $(eval $(call v3_stage,global_place,global_place.tcl,scan_stitch,$(FLOW_SDC_FILES),$(GLOBAL_PLACE_SETTINGS)))
@@ -34,7 +34,7 @@ $(eval $(call v3_stage,cts,cts_v3.tcl,detail_place,$(V3_CORNER_INPUTS) flow/slic
 $(eval $(call v3_stage,clock_root,clock_root.tcl,cts,$(CORNER_INPUTS),$(TIMING_SETTINGS) CLOCK_PORTS CLOCK_ROOT_CELL))
 $(eval $(call v3_stage,global_route,global_route_v3.tcl,clock_root,$(V3_CORNER_INPUTS),$(GLOBAL_ROUTE_V3_SETTINGS)))
 $(eval $(call v3_stage,detail_route,detail_route_v3.tcl,global_route,$(V3_CORNER_INPUTS) $(V3_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS) VIA_RESISTANCE V3_EXTRA_SDC $(KEEPOUT_SETTINGS)))
-$(eval $(call v3_stage,eco,eco_v3.tcl,detail_route,$(V3_CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN VIA_RESISTANCE V3_EXTRA_SDC))
+$(eval $(call v3_stage,eco,eco_v3.tcl,detail_route,$(V3_CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS) V3_ECO_SETUP_MARGIN VIA_RESISTANCE V3_EXTRA_SDC))
 $(eval $(call v3_stage,final,finish_v3.tcl,eco,$(V3_CORNER_INPUTS),$(FINAL_SETTINGS) VIA_RESISTANCE SPARE_PREFIX V3_EXTRA_SDC))
 
 # Stream the final layout with the kit's cell and macro layouts
@@ -104,7 +104,12 @@ v3-spare-report: $(V3_DIR)/final.stamp
 
 # Every own check of release 2.0, on release 3.0's layout, with its own chains, placed netlist and spare rules
 v3-layout-checks: $(V3_DIR)/gds.stamp
-	$(MAKE) layout-checks LAYOUT_DIR=$(V3_DIR) LAYOUT_CHAINS=$(V3_DIR)/scan_chains.txt
+	$(MAKE) slice-report SLICE_ODB=$(V3_DIR)/final.odb SLICE_LOG_DIR=$(V3_DIR)
+	$(MAKE) clock-report LAYOUT_DIR=$(V3_DIR)
+	$(MAKE) v3-exception-report
+	$(MAKE) check-tm2 LAYOUT_DIR=$(V3_DIR)
+	SCAN_SHIFT_WORK=$(CURDIR)/$(V3_DIR)/scan_shift scripts/scan_shift.sh $(V3_DIR)/final.v $(V3_DIR)/scan_chains.txt
+	SCAN_CAPTURE_WORK=$(V3_DIR)/scan_capture scripts/scan_capture_faults.sh $(V3_DIR)/final.v $(V3_DIR)/scan_chains.txt
 	$(MAKE) scan-capture CAPTURE_DIR=$(V3_DIR)
 	$(MAKE) check-floorplan-v3 V3_PLACED_DEF=$(V3_DIR)/final.def
 	$(MAKE) v3-pin-table
@@ -117,3 +122,76 @@ v3-spare-reach: $(V3_DIR)/final.stamp
 	  --trace 'u_bins.u_bank2.u_macro/A_DIN[9]' 'u_bins.u_bank3.rdata_q[5]$$_DFFE_PP0P_->u_bins.u_bank2.u_macro/A_DIN[9]' \
 	    'u_bins.u_bank0.u_macro/A_DIN[56]' \
 	  --work $(V3_DIR)/reach --output $(V3_DIR)/reach/spare_reach.txt --threads $(NUM_CORES)
+
+# Exception report with release 2.1's BIST result constraint, whose crossing ends on the two first stages
+V3_EXCEPTION_DIR = $(V3_DIR)/exceptions
+V3_FIRST_STAGES = $(V3_DIR)/bist_first_stages.txt
+.PHONY: v3-exception-report v3-views check-v3-views v3-arcs v3-doc-tables
+v3-exception-report: $(V3_DIR)/final.stamp
+	mkdir -p $(V3_EXCEPTION_DIR)
+	grep -o 'u_regs\.u_sync_bist_[a-z]*\.stage1\$$[A-Za-z0-9_]*' $(V3_DIR)/final.v | sort -u \
+	  | awk '{base = $$0; sub(/\$$.*/, "", base); print $$0 " flop " base}' > $(V3_FIRST_STAGES)
+	test $$(wc -l < $(V3_FIRST_STAGES)) -eq 2
+	@failed=0; for mode in $(TIMING_MODES); do \
+	  STAGE_INPUT_ODB=$(V3_DIR)/final.odb LIB_CORNERS=slow EXCEPTION_MODE=$$mode ECO_SDC=$(V3_EXTRA_SDC) \
+	    ECO_USED=$(V3_FIRST_STAGES) EXCEPTION_REPORT=$(V3_EXCEPTION_DIR)/exceptions_$$mode.tsv \
+	    $(call pnr_stage,scripts/exception_report_eco.tcl,$(V3_EXCEPTION_DIR)/exceptions_$$mode.log) > /dev/null || failed=1; \
+	  grep '^exception report' $(V3_EXCEPTION_DIR)/exceptions_$$mode.log; \
+	  grep -q 'ECO 2: the BIST result into hclk' $(V3_EXCEPTION_DIR)/exceptions_$$mode.log || failed=1; \
+	  grep -q ' 0 outside their class$$' $(V3_EXCEPTION_DIR)/exceptions_$$mode.log || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "exception report: FAIL"; exit 1; fi
+
+# Hand-off views: the abstract must equal release 2.0's, since outline, pins and grid are release 2.0's
+V3_VIEW_DIR = $(V3_DIR)/views
+v3-views: $(V3_DIR)/gds.stamp
+	$(MAKE) views LAYOUT_DIR=$(V3_DIR) VIEW_DIR=$(V3_VIEW_DIR) VIEW_CHAIN_DIR=$(V3_DIR) SYNTH_DIR=$(V3_SYNTH_DIR)
+	cmp $(V2_VIEW_DIR)/$(DESIGN).lef $(V3_VIEW_DIR)/$(DESIGN).lef
+	@echo "v3 views: $(V3_VIEW_DIR)/$(DESIGN).lef equals $(V2_VIEW_DIR)/$(DESIGN).lef"
+
+check-v3-views:
+	$(MAKE) check-views LAYOUT_DIR=$(V3_DIR) VIEW_DIR=$(V3_VIEW_DIR)
+
+# Every Liberty arc that moved by more than 10 ps from release 2.0's views, against the integration notes' table
+V3_ARCS = $(V3_DIR)/liberty_arcs.rst
+V3_ARCS_TITLE = Liberty arcs of release 3.0 that moved by more than 10 ps from release 2.0's
+v3-arcs:
+	$(PYTHON) scripts/liberty_arcs.py \
+	  --corner slow $(V2_VIEW_DIR)/$(DESIGN)_slow.lib $(V3_VIEW_DIR)/$(DESIGN)_slow.lib \
+	  --corner fast $(V2_VIEW_DIR)/$(DESIGN)_fast.lib $(V3_VIEW_DIR)/$(DESIGN)_fast.lib \
+	  --title "$(V3_ARCS_TITLE)" --output $(V3_ARCS)
+	diff -q $(V3_ARCS) doc/liberty_arcs_v3.rst
+
+v3-doc-tables:
+	$(PYTHON) scripts/liberty_arcs.py \
+	  --corner slow $(V2_VIEW_DIR)/$(DESIGN)_slow.lib $(V3_VIEW_DIR)/$(DESIGN)_slow.lib \
+	  --corner fast $(V2_VIEW_DIR)/$(DESIGN)_fast.lib $(V3_VIEW_DIR)/$(DESIGN)_fast.lib \
+	  --title "$(V3_ARCS_TITLE)" --output doc/liberty_arcs_v3.rst
+
+# The bist_status runs with the random first-stage model on release 3.0's RTL, synthesized and final netlists
+.PHONY: bist-status-v3 v3-xcheck
+bist-status-v3: $(V3_SRC)/sources.stamp $(V3_SYNTH_NETLIST) $(V3_DIR)/final.stamp
+	$(MAKE) bist-status-rtl BIST_STATUS_RTL=$(V3_SRC)/rtl ID_REVISION=2
+	$(MAKE) bist-status-gates NETLIST=$(V3_SYNTH_NETLIST) ID_REVISION=2
+	$(MAKE) bist-status-gates NETLIST=$(V3_DIR)/final.v ID_REVISION=2
+
+# Four-state check of the control outputs on release 3.0's RTL
+v3-xcheck: $(V3_SRC)/sources.stamp
+	XCHECK_RTL=$(CURDIR)/$(V3_SRC)/rtl XCHECK_WORK=$(CURDIR)/$(V3_DIR)/xcheck scripts/xcheck.sh
+
+# Energy of the reference acquisition on releases 2.0 and 3.0, with sign-off's typical parasitics of each
+# The simulations need no parasitics and run beside the sign-off runs; the timer steps and the check follow them.
+ENERGY_V2 = POWER_NETLIST=$(V2_DIR)/final.v POWER_DEF=$(V2_DIR)/final.def POWER_SDC=constraints/func.sdc \
+  POWER_OUT=build/power/v2 POWER_SPEF=build/signoff/$(DESIGN)_v2/parasitics/typ_1p20V_25C.spef
+ENERGY_V3 = POWER_NETLIST=$(V3_DIR)/final.v POWER_DEF=$(V3_DIR)/final.def POWER_SDC="constraints/func.sdc $(V3_EXTRA_SDC)" \
+  POWER_OUT=build/power/v3 POWER_SPEF=build/signoff/$(DESIGN)_v3/parasitics/typ_1p20V_25C.spef
+.PHONY: energy-activity energy
+energy-activity:
+	$(MAKE) -j 4 phase-activity $(ENERGY_V2) & v2=$$!; $(MAKE) -j 4 phase-activity $(ENERGY_V3); v3=$$?; \
+	wait $$v2 && [ $$v3 -eq 0 ]
+
+energy: energy-activity
+	$(MAKE) phase-power $(ENERGY_V2)
+	$(MAKE) phase-power $(ENERGY_V3)
+	$(MAKE) energy-check-fails POWER_BASE=build/power/v2
+	$(MAKE) energy-check POWER_BASE=build/power/v2 POWER_NEW=build/power/v3

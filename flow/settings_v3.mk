@@ -42,6 +42,12 @@ export SETUP_GOAL = 0.4
 # Slack kept on global routes beyond each bound, for the routed wires
 export POWER_RECOVERY_MARGIN = 0.2
 
+# Repair on the routed design
+# The repair reads nominal parasitics. With the power levers the final slow corner on sign-off's extraction read
+# 0.12 ns below the repair's own figure (+0.376 against +0.497 ns), so the margin is the setup goal of +0.40 ns,
+# that 0.12 ns and 0.08 ns in hand.
+export V3_ECO_SETUP_MARGIN = 0.6
+
 # Clock tree
 # CLOCK_GATE_TO_SINKS moves each clock gate to the middle of its registers before the tree is built, so that the
 # gated branch and not the trunk carries the distance. With the gates there, leaf clusters of 150 um take 17% fewer

@@ -9,6 +9,8 @@ POWER_SDC ?= constraints/func.sdc
 POWER_OUT ?= build/power/v2
 POWER_BENCH ?= $(POWER_OUT)/bench
 POWER_JOBS ?= 4
+# The bench of sign-off's workload run is built only for the calibration
+POWER_BENCHES ?= phase
 POWER_SIM_THREADS ?= 2
 # The sweep's length in cycles, as the bench run workload measures it (NSSS latency)
 POWER_SWEEP_CYCLES ?= 333477
@@ -35,12 +37,15 @@ POWER_WINDOW_scan := 188000 16000
 POWER_WINDOW_dft := 140000 100000
 POWER_WINDOW_workload := 0 0
 
-.PHONY: phase-power phase-power-tables energy-check energy-check-fails power-calibration
+.PHONY: phase-power phase-power-tables phase-activity energy-check energy-check-fails power-calibration
 
 phase-power:
 	$(MAKE) -j $(POWER_JOBS) phase-power-tables
 
 phase-power-tables: $(POWER_OUT)/phases.txt
+
+# The simulations alone, which need no parasitics
+phase-activity: $(foreach phase,$(POWER_PHASES) $(POWER_PARTS),$(POWER_OUT)/$(phase)/nets.tsv)
 
 $(POWER_OUT)/phases.txt: $(foreach phase,$(POWER_PHASES) $(POWER_PARTS),$(POWER_OUT)/$(phase)/table.json) \
         scripts/phase_power.py
@@ -82,7 +87,8 @@ $(POWER_OUT)/%/sim.log: $(POWER_BENCH)/engine
 $(POWER_BENCH)/engine: $(POWER_NETLIST) power/phase_tb.sv power/workload_trace.sv power/sg13g2_slgcp_1.v \
         tools/phase_sim_run.sh
 	@mkdir -p $(POWER_BENCH)
-	PHASE_SIM_THREADS=4 tools/phase_sim_run.sh build $(POWER_NETLIST) $(POWER_BENCH) > $(POWER_BENCH)/build.log 2>&1 \
+	PHASE_SIM_THREADS=4 PHASE_SIM_BENCHES="$(POWER_BENCHES)" tools/phase_sim_run.sh build $(POWER_NETLIST) $(POWER_BENCH) \
+	    > $(POWER_BENCH)/build.log 2>&1 \
 	    || { tail -20 $(POWER_BENCH)/build.log; exit 1; }
 
 # Compare the reference acquisition's energy of two releases
@@ -107,7 +113,8 @@ SIGNOFF_V2 := build/signoff/baltrum_acq_v2
 
 # The workload is sign-off's bench run on release 2.0's final netlist, recorded over the whole run.
 power-calibration: $(POWER_CALIBRATION)/crosscheck/power.txt $(POWER_CALIBRATION)/crosscheck_pnr/power.txt
-	$(MAKE) POWER_OUT=$(POWER_CALIBRATION) POWER_BENCH=build/power/v2/bench POWER_NETLIST=build/v2/final.v \
+	$(MAKE) POWER_OUT=$(POWER_CALIBRATION) POWER_BENCH=build/power/calibration/bench POWER_BENCHES="phase workload" \
+	    POWER_NETLIST=build/v2/final.v \
 	    POWER_DEF=build/v2/final.def \
 	    POWER_SPEF=$(SIGNOFF_V2)/parasitics/typ_1p20V_25C.spef POWER_SDC=constraints/func.sdc \
 	    POWER_SIM_THREADS=4 $(POWER_CALIBRATION)/workload/table.json

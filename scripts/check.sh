@@ -59,6 +59,15 @@ step v2-early-signoff signoff_step build/ci/v2_early.log run signoff/baltrum_acq
 step eco2-sources make eco2-sources
 step eco2-function signoff_step build/ci/eco2_function.log run signoff/baltrum_acq_eco2.toml --only lock,design,bench --out build/signoff/ci-eco2-function
 
+# Release 3.0: its function, its flow through the spares to detailed placement, and its placed netlist
+step v3-sources make v3-sources
+step v3-function signoff_step build/ci/v3_function.log run signoff/baltrum_acq_v3.toml --only lock,design,bench --out build/signoff/ci-v3-function
+step v3-flow-to-detailed-placement make ci-flow-v3
+step v3-spare-rules-fail-on-faults make check-floorplan-v3-faults
+step v3-equivalence make equivalence-placed-v3
+step v3-scan-shift scripts/scan_shift.sh build/v3/detail_place.v build/v3/scan_chains.txt
+step v3-early-signoff signoff_step build/ci/v3_early.log run signoff/baltrum_acq_v3.toml --early build/v3/detail_place.def --out build/signoff/ci-v3-early
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
