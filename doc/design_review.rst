@@ -390,3 +390,83 @@ are those of the release as built.
        and ECO 2 has its own chain report, with 455 registers on chain 8.
      - the scan shift simulation through every chain of ECO 2's final
        netlist
+
+Release 3.0 review
+------------------
+
+The release 3.0 plan (power recovery on a new base-layer revision, with the
+spare reach fixes of release 2.0 carried in) was reviewed in one round by a
+reader who had no part in it, against the requirements and the
+specification. Three serious and two minor faults were found, and each is
+fixed in the specification (section Release 3.0). The covers are those of
+the release as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Sizing for power spends the slack that a metal-only change needs for
+       its detour to a spare. A path at +1.0 ns that reaches every spare
+       type, sized down to +0.45 ns, still meets the setup goal but no
+       longer covers a 500 um detour, so the spare reach falls with each
+       legal step.
+     - serious
+     - The sizing gives every register a bound of its detour to the
+       farthest spare type, and at least +0.40 ns, and the spare reach is
+       measured on the final layout, after sizing. The setup goal is release
+       2.0's margin.
+     - ``make v3-spare-reach`` on release 3.0's final layout (at least 99%
+       of the functional core_clk endpoints reach all nine types), and
+       sign-off's ``goals`` (setup at least +0.40 ns)
+   * - R3-2
+     - A group gate whose test enable takes ``bist_mode`` opens in every
+       cycle of an in-field BIST, and a configuration register whose hold it
+       replaced loads the bus's write data, so the next search runs with
+       another word. Equivalence does not see it, and ``bist_status`` reads
+       only STATUS and ID.
+     - serious
+     - Every group gate's test enable is ``group_test_en``, which is
+       ``test_mode`` alone.
+     - the bench run ``bist_retain`` (chained after ``passthrough``): it
+       reads back every configuration and result register after a BIST and
+       repeats the search; sign-off's ``faults`` requires it to fail on
+       ``tests/cases/faults/v3_group_gate_bist.patch``
+   * - R3-3
+     - A goal on the sweep's power alone can pass while the search, which
+       takes 80% of an acquisition's energy and where registers idle in 59
+       of 60 cycles, keeps its energy.
+     - serious
+     - The breakdown covers every phase of a reference acquisition, and its
+       energy must fall by at least 10%, measured by the project's phase
+       power runs with sign-off's analysis, corner and parasitics.
+     - ``make energy`` (in ``make signoff``), which fails below 10% and is
+       seen to fail on release 2.0 against itself
+   * - R3-4
+     - Behind a gate that shuts while the core is idle, a synchronizer or
+       ECO 2's flops would miss ``bist_done``, and a gated reset
+       synchronizer would never release.
+     - minor
+     - Synchronizers, reset synchronizers, the core's copy of ``hresetn``
+       and the seven registers of the BIST result stay on their release 2.1
+       clocks.
+     - ``make bist-status-v3`` on release 3.0's RTL, synthesized and final
+       netlists, and the bench's reset runs
+   * - R3-5
+     - Release 2.0's spare checks count its own clusters and regions, so a
+       correct release 3.0 layout with clusters in the bank channels fails
+       them.
+     - minor
+     - The spare rules (cluster and cell counts, blocked rows, regions that
+       must or must not hold clusters) are an input of the floorplan check
+       per release (``flow/spare_rules_v2.txt``,
+       ``flow/spare_rules_v3.txt``).
+     - ``make check-floorplan-v2`` and ``make check-floorplan-v3`` on each
+       release's placed and final layouts, and
+       ``make check-floorplan-v3-faults``, which requires the check to fail
+       with one channel cluster removed and with a cell in the blocked rows
