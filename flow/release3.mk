@@ -118,6 +118,7 @@ v3-layout-checks: $(V3_DIR)/gds.stamp
 # Spare reach of release 3.0 on its final layout, with release 2.0 beside it (record 2026-12-26-spare-reach)
 V3_REACH_RELEASES ?= 2.0=$(V2_DIR) 3.0=$(V3_DIR)
 v3-spare-reach: $(V3_DIR)/final.stamp
+	rm -f $(V3_DIR)/reach/*.spef
 	$(PYTHON) scripts/spare_reach.py $(addprefix --release ,$(V3_REACH_RELEASES)) --spares 3.0 \
 	  --trace 'u_bins.u_bank2.u_macro/A_DIN[9]' 'u_bins.u_bank3.rdata_q[5]$$_DFFE_PP0P_->u_bins.u_bank2.u_macro/A_DIN[9]' \
 	    'u_bins.u_bank0.u_macro/A_DIN[56]' \

@@ -252,6 +252,70 @@ and ``POWER_RECOVERY_MARGIN`` of 0.2 ns the recovery resized nothing: on
 global routes it keeps about 1% of the period in hand and gives nothing
 while the worst endpoint is nearer its bound than that. The lever stays off.
 
+Release layout
+--------------
+
+Release 3.0's layout (``make v3-route``) takes the register groups and the
+NPSS gate (``power/levers/01_clock_groups.patch`` and
+``02_npss_gate.patch``) and the clock tree lever, which ``flow/settings_v3.mk``
+now turns on. Three runs decided it, each from the stage that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - 5
+     - the netlist with the register groups, alone
+     - global routing left 1 Metal2 edge one track over its cut (x 1900 to
+       2000, y 1200 to 1300 um, among the lanes below the RE macros), with
+       free tracks left. ``V3_GRT_ADJUST_METAL2`` cuts Metal2 by 0.5 in
+       place of release 2.0's 0.55: 0 overflow
+   * - 6
+     - both RTL levers with the clock tree lever; the slice stage runs
+       ``flow/slices_v3.tcl``, which puts a second input gate of one level
+       beside the first (the NPSS gate's and the lane-input netlists had
+       two gates of one level on one spot, and detailed placement stopped
+       on the overlap)
+     - 0 overflow, 0 router violations, but setup +0.376 ns on the open
+       extraction, below the goal. The routed repair read +0.497 ns on its
+       nominal parasitics, and the margin of release 1.0 (0.2 ns) holds
+       only a positive slack at the slow corner
+   * - 7
+     - ``V3_ECO_SETUP_MARGIN`` of 0.6 ns for the routed repair (the goal,
+       the 0.12 ns between the repair's figure and the final one, and
+       0.08 ns in hand)
+     - the repair added 957 cells; 0 router violations; setup +0.448 ns,
+       hold +0.116 ns on the open extraction
+
+.. list-table:: Run 7, the flow's final timing on the open extraction (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - func
+     - +0.448
+     - +0.360
+     - +3.424
+     - +0.116
+   * - shift
+     - +4.129
+     - +0.360
+     - +7.573
+     - +0.116
+   * - bist
+     - +0.448
+     - +0.360
+     - +3.424
+     - +0.116
+
+The worst setup paths end on ``u_nsss.prod_ic_q[27]`` and ``[26]`` (+0.45
+and +0.48 ns), the DFT's products, which now sit behind a group gate.
+
 Not checked
 -----------
 

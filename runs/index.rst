@@ -290,11 +290,29 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 (sign-off DRC)
      - 901,570 (sign-off)
    * - :doc:`2026-12-26-power-baseline`
-     - (this record's commit)
+     - 11aa425
      - release 2.0's power by phase of the reference acquisition, with the phase power runs on its final layout and sign-off's typical SPEF
      - 
      - 
      - 
      - 
+     - 
+     - 
+   * - :doc:`2026-12-26-release-3.0-layout`
+     - 4a0e38a, 771fe3c
+     - release 3.0's flow to GDS: blocked rows, channel spares, spare pin tracks, sign-off's via resistance, open-extraction final timing; then the release's levers and repair margin
+     - +0.529 (base), +0.448 (release) (open extraction)
+     - 0
+     - +0.100, +0.116
+     - 0 after routing
+     - 0 after routing
+     - 
+   * - :doc:`2026-12-26-power-levers`
+     - 771fe3c
+     - each power lever laid out alone and measured with the phase power runs
+     - +0.487 to +0.796 (open extraction)
+     - 0
+     - +0.094 to +0.130
+     - 0 (lane-input lever: 3 to 5 tracks over, not routed)
      - 
      - 
