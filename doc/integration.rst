@@ -119,6 +119,78 @@ specification still holds, which sign-off checks on the block.
 
 .. include:: liberty_arcs_eco2.rst
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of release 2.1's function at lower power, for
+the next base-layer revision (release 3.0 document). Its pins, pin order,
+outline, macro placement, supply straps, modes and port budgets are release
+2.0's, and ID[15:8] reads 0x02. Figures here come from the sign-off of
+commit 17d2d0d's layout (run 2026-12-26-release-3.0).
+
+Take the views from ``make v3-views`` (``build/v3/views/``) as a set. The
+abstract's outline, pins, layers and obstructions are release 2.0's, so
+your floorplan and routing stay, but the antenna figures of 78 pins differ:
+run your antenna check on release 3.0's abstract. The scan chain list is
+new (the chains are stitched afresh), and so are the GDS, the netlists, the
+Liberty views, the parasitics and the constraint views.
+
+Power on sign-off's workload run at typical is 36.16 mW (release 2.0:
+43.21 mW). A reference acquisition (a live search of 16 frames, the NSSS
+capture and the full sweep) takes 429.12 uJ (release 2.0: 898.75 uJ), and
+the block draws 1.19 mW (release 2.0: 1.07 mW) between acquisitions with its clocks running.
+
+The clock trees are new. The clock gates stand among their registers, and
+the register groups add a second gate level, so the insertion delays grew.
+Balance your tree to these, from sign-off's timer in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean register arrival, release 3.0 (ns)
+     - release 2.0 (ns)
+     - port registers off that mean, at most (ns)
+   * - core_clk
+     - slow, 1.08 V, 125 C
+     - 2.323
+     - 1.819
+     - 0.194
+   * - core_clk
+     - typical, 1.20 V, 25 C
+     - 1.449
+     - 1.183
+     - 0.152
+   * - core_clk
+     - fast, 1.32 V, -40 C
+     - 0.952
+     - 0.816
+     - 0.132
+   * - hclk
+     - slow
+     - 1.058
+     - 0.903
+     - 0.041
+   * - hclk
+     - typical
+     - 0.681
+     - 0.577
+     - 0.035
+   * - hclk
+     - fast
+     - 0.464
+     - 0.391
+     - 0.035
+
+These are the Liberty arcs that moved from release 2.0's views by more than
+10 ps (largest change at any point of the table that both views share), and
+the arcs that only one view has. Nearly every arc moved, since the block was
+placed and routed afresh. Every budget of the specification holds, which
+sign-off checks on the block.
+
+.. include:: liberty_arcs_v3.rst
+
 Pins
 ----
 

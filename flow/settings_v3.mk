@@ -49,9 +49,10 @@ export POWER_RECOVERY_MARGIN = 0.2
 export V3_ECO_SETUP_MARGIN = 0.6
 
 # Clock tree
-# CLOCK_GATE_TO_SINKS moves each clock gate to the middle of its registers before the tree is built, so that the
-# gated branch and not the trunk carries the distance. With the gates there, leaf clusters of 150 um take 17% fewer
-# clock buffers than release 2.0's 80 um, and skew and slew still fall (record of release 3.0's layout).
+# CLOCK_GATE_TO_SINKS moves each clock gate to the middle of its registers before the tree is built, so that each
+# gated branch is short. With the gates there, leaf clusters of 150 um take 17% fewer clock buffers than release
+# 2.0's 80 um, and skew and slew still fall (record of release 3.0's layout). The ungated wire to each gate grows,
+# which idle pays for.
 export CLOCK_GATE_TO_SINKS = 1
 export V3_CTS_CLUSTER_DIAMETER = 150
 
