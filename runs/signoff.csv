@@ -55,3 +55,17 @@ baltrum_acq_v2,setup_slack_ns,0.402598
 baltrum_acq_v2,synth_cells,55084
 baltrum_acq_v2,timed_endpoints,58555
 baltrum_acq_v2,wire_length_um,3.35234e+06
+baltrum_acq_v3,bench_nsss_latency_cycles,333477
+baltrum_acq_v3,cell_area_um2,889586
+baltrum_acq_v3,core_area_um2,3.44502e+06
+baltrum_acq_v3,die_area_um2,3.61241e+06
+baltrum_acq_v3,excepted_endpoints,15642
+baltrum_acq_v3,exceptions,28
+baltrum_acq_v3,hold_slack_ns,0.115877
+baltrum_acq_v3,max_delays_ns,99.9445
+baltrum_acq_v3,period_ns,8.695
+baltrum_acq_v3,power_mw,36.1596
+baltrum_acq_v3,setup_slack_ns,0.448174
+baltrum_acq_v3,synth_cells,53280
+baltrum_acq_v3,timed_endpoints,58733
+baltrum_acq_v3,wire_length_um,3.31679e+06
