@@ -420,10 +420,12 @@ the release as built.
      - The sizing gives every register a bound of its detour to the
        farthest spare type, and at least +0.40 ns, and the spare reach is
        measured on the final layout, after sizing. The setup goal is release
-       2.0's margin.
-     - ``make v3-spare-reach`` on release 3.0's final layout (at least 99%
-       of the functional core_clk endpoints reach all nine types), and
-       sign-off's ``goals`` (setup at least +0.40 ns)
+       2.0's margin. Within those bounds the sizing resized nothing, so
+       release 3.0 leaves it off.
+     - ``make v3-spare-reach`` on release 3.0's final layout (99.97% of
+       the functional core_clk endpoints reach all nine types, at least 99%
+       required), and sign-off's ``goals`` (setup +0.448 ns, at least
+       +0.40 ns)
    * - R3-2
      - A group gate whose test enable takes ``bist_mode`` opens in every
        cycle of an in-field BIST, and a configuration register whose hold it
