@@ -49,13 +49,28 @@ the setup goal with margin, and a final timing on the open extraction.
 ``signoff/baltrum_acq_v3.limits.toml``, and its ``[power]`` settings are
 release 2.0's (none, so the same workload, mode and corner).
 
+Sign-off
+--------
+
+``signoff run signoff/baltrum_acq_v3.toml --record`` on a clean clone of
+commit 17d2d0d, with the lock folder beside it, rebuilt release 3.0 and
+ended with ``SIGNOFF PASS`` (30 passed). Its 14 rows of ``runs/signoff.csv``
+are commit 1b0f14c. On a fresh clone of 1b0f14c, ``make v3-route`` and then
+``signoff run signoff/baltrum_acq_v3.toml --release`` ended with
+``SIGNOFF PASS``, release true, the recorded figures matched and nothing
+open. Both built the final DEF with sha256 fc3d1762...
+
 Targets and results
 -------------------
 
-The figures come from the sign-off of the working tree of commit 17d2d0d,
-whose layout the clean-checkout runs rebuilt (release record). The power
-figures of the reference acquisition come from the phase power runs on
-that layout with sign-off's typical SPEF.
+The figures come from ``signoff run signoff/baltrum_acq_v3.toml --record``
+on a clean clone of commit 17d2d0d, which ended with ``SIGNOFF PASS``, and
+from the sign-off of the same layout in the working tree (final DEF sha256
+fc3d1762...; `release 3.0 record <../runs/2026-12-26-release-3.0.rst>`__).
+The energy of the reference acquisition comes from the phase power runs on
+that layout with sign-off's typical SPEF. Later commits change documents,
+records, a comment in the settings and the spare reach target, which now
+extracts each layout afresh.
 
 .. list-table::
    :header-rows: 1
