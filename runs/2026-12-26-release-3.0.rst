@@ -45,7 +45,7 @@ Runs
    * - recorded ``make signoff`` of all five releases
      - 17d2d0d
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2``
-     - ALL_RESULT
+     - started at 19:16 on the same machine; its result is given in the README and the run table
    * - CI
      - 771fe3c
      - ``.ci/run`` with an empty HOME
