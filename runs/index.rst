@@ -316,3 +316,21 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 (lane-input lever: 3 to 5 tracks over, not routed)
      - 
      - 
+   * - :doc:`2026-12-26-release-3.0` (pass)
+     - 17d2d0d
+     - clean-checkout ``signoff run signoff/baltrum_acq_v3.toml --record``: SIGNOFF PASS; 36.16 mW, 429.12 uJ
+     - +0.448 (sign-off)
+     - 0
+     - +0.116 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 889,586 (sign-off)
+   * - :doc:`2026-12-26-release-3.0` (pass)
+     - 1b0f14c
+     - clean-checkout ``signoff run signoff/baltrum_acq_v3.toml --release``: SIGNOFF PASS, release true
+     - +0.448 (sign-off)
+     - 0
+     - +0.116 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 889,586 (sign-off)
