@@ -46,9 +46,7 @@ hold the full tables.
 ## Releases
 
 Every release is built from this checkout. Take release 3.0 for the next
-base-layer revision, release 2.1's views where release 2.0's base layers are
-already made, and release 1.1 for a top that already holds release 1.0's
-abstract.
+base-layer revision, release 2.1 where release 2.0's base layers are made.
 
 | release | for | commit | state | record | views a top takes |
 |---|---|---|---|---|---|
