@@ -45,7 +45,16 @@ Runs
    * - recorded ``make signoff`` of all five releases
      - 17d2d0d
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2``
-     - started at 19:16 on the same machine; its result is given in the README and the run table
+     - not finished at landing. It rebuilt all five releases from the RTL
+       to their final DEFs (below), wrote and checked every release's views
+       and ran every own check on the five layouts in 63 minutes, then
+       signed off release 3.0 and release 2.0 side by side: ``SIGNOFF
+       PASS`` for both (30 passed each), and ``runs/signoff.csv`` came out
+       equal to commit 1b0f14c's, so release 3.0's recorded rows repeat.
+       ``make energy`` on that clone gave the same 898.754 and 429.121 uJ
+       (52.25%). At landing the sign-offs of releases 1.0 and 1.1 had
+       passed 27 and 28 checks with none failed and were in their DRC, and
+       release 2.1's had not started
    * - CI
      - 771fe3c
      - ``.ci/run`` with an empty HOME
@@ -58,12 +67,17 @@ Runs
        about 8)
 
 Every clean clone had the lock folder beside it, so that sign-off judged
-the lock. The working tree, the recorded run's clone and the release run's
-clone built the same final DEF:
+the lock. The working tree and all three clean clones built the same final
+DEF of release 3.0, and the clean clone of the recorded ``make signoff``
+rebuilt the released DEFs of the other four:
 
 .. code-block:: text
 
-   fc3d17627540d4015b73ec05a401af8e213751f97e5fc0d24df288dccfc93bcb  build/v3/final.def
+   c5f438eb35058409...  build/pnr/final.def   (release 1.0)
+   ec991f0c1d4d1eb1...  build/eco/final.def   (release 1.1)
+   45f59147344e2568...  build/v2/final.def    (release 2.0)
+   6fc01c27e3b25b5d...  build/eco2/final.def  (release 2.1)
+   fc3d17627540d4015b73ec05a401af8e213751f97e5fc0d24df288dccfc93bcb  build/v3/final.def  (release 3.0)
 
 From the recorded run's report:
 

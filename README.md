@@ -12,8 +12,7 @@ hypotheses, with an interrupt.
 
 <img src="runs/2026-12-26-release-3.0-layout.png" width="440" alt="routed layout of release 3.0">
 
-Release 3.0's routed block (commit 17d2d0d): the bank column on the west
-edge, the RE macros north-east and the delay line on the south edge.
+Release 3.0's routed block (commit 17d2d0d), bank column on the west edge.
 
 ## Targets and results
 
@@ -68,7 +67,9 @@ floorplan checks, with each release's pin and spare rules), release 3.0's
 energy check passes, and every sign-off check passes on release 3.0's
 recorded and release runs and on releases 1.0 to 2.1 in the recorded run
 of bc3f5e0. The recorded `make signoff` of all five releases on 17d2d0d
-had not ended when this was written ([release 3.0 record](runs/2026-12-26-release-3.0.rst)).
+rebuilt every release's final DEF and passed releases 3.0 and 2.0, but had
+not ended at landing: 1.0 and 1.1 were in their DRC and 2.1 had not started
+([release 3.0 record](runs/2026-12-26-release-3.0.rst)). It stays open.
 `signoff/` has no pending list.
 
 These points are open and not covered by a sign-off check. The release
@@ -145,6 +146,5 @@ with the OpenROAD flow's platform views for it.
 
 - [specification](doc/plan.rst): algorithms, memories, clocks, modes, floorplan
 - [interface specification](doc/interface.rst): ports, registers, requests
-- [design review](doc/design_review.rst): findings and what covers them
-- [integration notes](doc/integration.rst): integration, firmware, hand-off
+- [design review](doc/design_review.rst), [integration notes](doc/integration.rst)
 - [runs](runs/index.rst): the table of runs and their records
