@@ -131,7 +131,12 @@ commit 17d2d0d's layout (run 2026-12-26-release-3.0).
 Take the views from ``make v3-views`` (``build/v3/views/``) as a set. The
 abstract's outline, pins, layers and obstructions are release 2.0's, so
 your floorplan and routing stay, but the antenna figures of 78 pins differ:
-run your antenna check on release 3.0's abstract. The scan chain list is
+run your antenna check on release 3.0's abstract. On 59 of them a figure
+that your check adds to your wire grew (or a protecting gate area fell);
+the pin-by-pin table, with the cells on each port net, follows this
+section. The largest cumulative ratio that the block gives is on the
+front-end inputs, 253.9 on ``fe_re[8]`` (release 2.0: 262.0 on
+``fe_re[3]``). The scan chain list is
 new (the chains are stitched afresh), and so are the GDS, the netlists, the
 Liberty views, the parasitics and the constraint views.
 
@@ -190,6 +195,11 @@ placed and routed afresh. Every budget of the specification holds, which
 sign-off checks on the block.
 
 .. include:: liberty_arcs_v3.rst
+
+The abstract's antenna figures that differ from release 2.0's, written by
+``make v3-abstract-report`` from both releases' abstracts and final DEFs:
+
+.. include:: abstract_antenna_v3.rst
 
 Pins
 ----

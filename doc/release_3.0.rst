@@ -233,7 +233,22 @@ Open points
   inside the new layout (``make check-v3-abstract`` fails and stays as a
   listed miss). A top that holds release 2.0's abstract keeps its
   floorplan and routing, but must take release 3.0's abstract for its
-  antenna check.
+  antenna check. ``make v3-abstract-report`` lists the 78 pins with the
+  cells on each port net (``doc/abstract_antenna_v3.rst``): on 59 the
+  figures are worse for a top, most on ``fe_im[4]``, whose largest
+  cumulative ratio went from 26.1 to 245.8 (the largest of the block is
+  253.9, against 262.0 in release 2.0). Two pins can't get release 2.0's
+  figures while release 3.0 keeps its function and its clock tree lever,
+  so no layout attempt was made: ``bist_mode`` feeds five cells in
+  release 3.0's netlist against four, with 1.258 against 0.829 um2 of
+  gate, and ``core_clk`` feeds the clock tree lever's root buffer
+  (``sg13g2_buf_4`` at the core's centre, against ``sg13g2_buf_16``
+  beside the pin). Of the others, five nets end
+  on cells of other sizes or count (``hresetn``, ``scan_en``,
+  ``test_mode``, ``ahb_hwdata[2]``, and ``fe_im[4]`` with a repair diode),
+  24 front-end inputs run to registers deep in the new placement, and 47
+  follow port buffers that the placer put up to 16 sites or one row away,
+  or flipped.
 - The lane-input lever was not measured on a routed layout: alone, with the
   clock tree lever, and with a Metal2 cut of 0.45, global routing left 3 to
   5 tracks over in one tile among the lanes below the RE macros.

@@ -161,6 +161,28 @@ check-v3-abstract:
 	  echo "v3 abstract: equals release 2.0's byte for byte"; \
 	else echo "v3 abstract: FAIL, $$pins antenna lines differ from release 2.0's"; exit 1; fi
 
+# The abstract's antenna figures against release 2.0's, pin by pin, with the cells on each port net; the committed
+# copy is doc/abstract_antenna_v3.rst. The comparison must fail on a copy with one port shape moved and on one with
+# an antenna line that it can't read.
+V3_ABSTRACT_DIR = $(V3_DIR)/abstract
+.PHONY: v3-abstract-report
+v3-abstract-report:
+	mkdir -p $(V3_ABSTRACT_DIR)
+	$(PYTHON) scripts/abstract_compare.py $(V2_VIEW_DIR)/$(DESIGN).lef $(V3_VIEW_DIR)/$(DESIGN).lef \
+	  --def-old $(V2_DIR)/final.def --def-new $(V3_DIR)/final.def --old-name "release 2.0" --new-name "release 3.0" \
+	  --source "Inputs: the abstracts of make v2-views and make v3-views and the final DEFs, sha256 $$(sha256sum $(V2_DIR)/final.def | cut -c1-8)... and $$(sha256sum $(V3_DIR)/final.def | cut -c1-8)...." \
+	  --rst $(V3_ABSTRACT_DIR)/abstract_antenna.rst > $(V3_ABSTRACT_DIR)/abstract_antenna.log
+	head -1 $(V3_ABSTRACT_DIR)/abstract_antenna.log
+	sed '0,/RECT  /s/RECT  \([0-9]\)/RECT  1\1/' $(V3_VIEW_DIR)/$(DESIGN).lef > $(V3_ABSTRACT_DIR)/moved_pin.lef
+	sed '0,/ANTENNAGATEAREA/s/ANTENNAGATEAREA \([0-9.]*\)/ANTENNAGATEAREA \1x/' $(V3_VIEW_DIR)/$(DESIGN).lef \
+	  > $(V3_ABSTRACT_DIR)/bad_line.lef
+	@for bad in moved_pin bad_line; do \
+	  if $(PYTHON) scripts/abstract_compare.py $(V2_VIEW_DIR)/$(DESIGN).lef $(V3_ABSTRACT_DIR)/$$bad.lef \
+	      > $(V3_ABSTRACT_DIR)/$$bad.log; then \
+	    echo "abstract compare: passed $$bad.lef, which it must fail"; exit 1; \
+	  else echo "abstract compare: failed $$bad.lef as it must: $$(tail -1 $(V3_ABSTRACT_DIR)/$$bad.log)"; fi; \
+	done
+
 check-v3-views:
 	$(MAKE) check-views LAYOUT_DIR=$(V3_DIR) VIEW_DIR=$(V3_VIEW_DIR)
 

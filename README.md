@@ -86,8 +86,10 @@ documents give the detail (sections Open points).
   one that only saves a clock pulse ([release 3.0](doc/release_3.0.rst)).
   Whether release 2.1's five are the same was not compared.
 - Release 3.0's abstract has release 2.0's geometry, but the antenna
-  figures of 78 of its 167 pins differ, so it is not the same file
-  (`make check-v3-abstract` fails). The lane-input lever could not be laid
+  figures of 78 of its 167 pins differ, 59 of them worse for a top, so it
+  is not the same file (`make check-v3-abstract` fails; pins listed by
+  `make v3-abstract-report`). `bist_mode`'s loads (netlist) and `core_clk`'s
+  root buffer (clock tree lever) keep two of them apart. The lane-input lever could not be laid
   out alone, and the spare reach and pin checks have the gaps that the
   release document lists ([release 3.0](doc/release_3.0.rst)).
 - The Liberty views give hclk's least period up to 8.5 ps (releases 1.0 and
@@ -125,7 +127,7 @@ and an early sign-off run. `.ci/run` installs pytest and numpy and calls it.
 | `make v2-place`, `make v2-route`, `make v2-views`, `make check-v2-views`, `make v2-layout-checks` | release 2.0 in `build/v2/`, its views and its own checks |
 | `make ci-flow-v2`, `make check-pin-swap-v2`, `make equivalence-placed-v2`, `make port-nets`, `make pin-table`, `make spare-report`, `make spare-power`, `make doc-tables`, `make spare-reach` | release 2.0's CI checks, pin and spare reports |
 | `make eco2`, `make eco2-views`, `make check-eco2-views`, `make eco2-arcs`, `make eco2-layout-checks`, `make bist-status-demo`, `make eco2-wires` | release 2.1 in `build/eco2/`, its views, checks, `bist_status` runs and wire delays |
-| `make v3-sources`, `make v3-route`, `make v3-views`, `make check-v3-views`, `make v3-arcs`, `make v3-layout-checks`, `make v3-xcheck`, `make bist-status-v3`, `make v3-spare-reach` | release 3.0 in `build/v3/`, its views and its own checks |
+| `make v3-sources`, `make v3-route`, `make v3-views`, `make check-v3-views`, `make v3-arcs`, `make v3-layout-checks`, `make v3-xcheck`, `make bist-status-v3`, `make v3-spare-reach`, `make v3-abstract-report` | release 3.0 in `build/v3/`, its views and its own checks |
 | `make phase-power`, `make energy` | the phase power runs of a layout ([power/README.rst](power/README.rst)), and the reference acquisition's energy of releases 2.0 and 3.0, which fails below a 10% saving |
 | `make signoff` | releases 1.0, 1.1, 2.0, 2.1 and 3.0 from the RTL, their views and the project's own checks of all five layouts, then `signoff run` on the five configurations, two side by side (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` or `--release` are passed on), with the phase power simulations beside them and the energy check after |
 | `make check` | the landing checks |
