@@ -170,9 +170,11 @@ These points are not covered by a sign-off check:
   variable of the bench, because a netlist shows too few registers at its
   outputs before reset
   (`ECO 2 bench record <../runs/2026-12-26-eco2-bench.rst>`__).
-- Release 2.1's mutant draw on its patched RTL leaves as many survivors as
-  release 2.0's (26 of 30 and 19 of 20 caught). Whether they are the same
-  five was not compared.
+- Release 2.1's mutant draw on its patched RTL leaves release 1.0's five
+  survivors (26 of 30 and 19 of 20 caught), compared in a later run
+  (`release 2.1 record <../runs/2026-12-26-release-2.1.rst>`__, section
+  Surviving mutants compared). Mutants of ECO 2's new logic that the draw
+  did not pick are not tested.
 
 The Liberty views give hclk's least period up to 7.8 ps longer than the
 block's own timing, on the safe side of the view check's 10 ps. Release

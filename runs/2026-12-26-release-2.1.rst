@@ -227,5 +227,30 @@ Not checked
   equiv proves every register of the final netlist against the patched
   synthesis.
 - No ATPG pattern set or fault coverage figure exists.
-- Whether release 2.1's five surviving mutants are the same five as in
-  earlier releases was not compared.
+- Release 2.1's five surviving mutants are release 1.0's five (section
+  Surviving mutants compared, below).
+
+Surviving mutants compared
+--------------------------
+
+A later run on commit 0ab2ad3, with release 2.1's sources from
+``make eco2-sources``:
+``signoff run signoff/baltrum_acq_eco2.toml --only lock,design,bench,coverage,mutants``
+(SIGNOFF PARTIAL, as a run of five checks must end; lock, design, bench,
+coverage and mutants pass). The mutant check caught 26 of 30 (1 more proved
+equivalent) and 19 of 20 in control logic (3 more proved equivalent), as in
+release 2.1's recorded run. Its five survivors, from the report's notes:
+
+.. code-block:: text
+
+   survivor 0 (all): acq_lane.sv:163: g_lane[1].u_lane.in_last_q is never reset
+   survivor 4 (all): acq_sorter.sv:197: '!abort' stuck at 1, in the logic of u_sorter.done
+   survivor 12 (all): acq_clock_gate.sv:9: u_peak.u_cg.enable stuck at 1 at pin GATE of u_peak.u_cg.u_cell
+   survivor 17 (all): baltrum_acq.sv:57: u_bist.bist_mode stuck at 0 in 'scan_en | bist_mode', in the logic of g_lane[0].u_lane.gate_test_en
+   survivor 100 (control): baltrum_acq.sv:57: scan_en stuck at 0 in 'scan_en | bist_mode', in the logic of g_lane[0].u_lane.gate_test_en
+
+These are release 1.0's five, which release 1.0's sign-off record traces to
+no effect at a port (:doc:`2026-12-25-final-signoff`, section Mutants). ECO
+2's patches add no survivor in this draw. The draw picks its mutants from
+the patched RTL, so a mutant of ECO 2's new logic that was not drawn is not
+tested by this comparison.

@@ -81,10 +81,9 @@ documents give the detail (sections Open points).
   enable are seen.
 - Five mutants survive in every release (3 or 4 of 30, and 1 or 2 of 20 in
   control logic), and the bench may not look inside the design. In
-  releases 1.0 to 2.0 they are the five that release 1.0's sign-off record
+  releases 1.0 to 2.1 they are the five that release 1.0's sign-off record
   traces to no effect at a port. Release 3.0 keeps four of them and adds
   one that only saves a clock pulse ([release 3.0](doc/release_3.0.rst)).
-  Whether release 2.1's five are the same was not compared.
 - Release 3.0's abstract has release 2.0's geometry, but the antenna
   figures of 78 of its 167 pins differ, 59 of them worse for a top, so it
   is not the same file (`make check-v3-abstract` fails; pins listed by
