@@ -187,11 +187,42 @@ Run in the working tree on the same layout, and again by the recorded
   it must. The recorded ``make signoff`` reruns both releases in
   ``make energy``
 
+Density
+-------
+
+``make v3-density`` of commit 3f809a1, on the final GDS of release 3.0
+(sha256 bcfad07c98fdbd9a..., built by the clean clone of the recorded
+``make signoff``), ran the kit's KLayout density deck at 4 threads in 11
+minutes. The deck ended with exit 1, and the table's judgement fails, since
+the block carries no fill (``build/v3/density/density.txt``):
+
+.. code-block:: text
+
+   layer       density  minimum  maximum  verdict
+   Activ        31.83%   35.00%   55.00%  below minimum
+   GatPoly      23.32%   15.00%        -  ok
+   Metal1       25.72%   35.00%   60.00%  below minimum
+   Metal2       15.23%   35.00%   60.00%  below minimum
+   Metal3       17.78%   35.00%   60.00%  below minimum
+   Metal4       17.94%   35.00%   60.00%  below minimum
+   Metal5        9.21%   35.00%   60.00%  below minimum
+   TopMetal1     8.50%   25.00%   70.00%  below minimum
+   TopMetal2     0.00%   25.00%   70.00%  below minimum
+   LBE           0.00%        -   20.00%  ok
+   violated rules: AFil.g, M1.j, M1Fil.h, M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h, TM1.c, TM2.c
+   density: FAIL, 8 layers outside their limits, 13 rules violated
+
+The judgement failed, as it must, with exit 2 on a copy of the log without
+Metal3's line and on one with Metal3's figure made unreadable. Fill is
+left to the top (integration notes, section Release 3.0).
+
 Not covered
 -----------
 
 - The abstract is not release 2.0's byte for byte (above).
 - The release run skips the kit's extra DRC rules for a block of this
-  size; the recorded run ran them. No run checks density.
+  size; the recorded run ran them.
+- The GDS carries no fill, and ``make v3-density`` fails on it (below).
+  Releases 1.0 to 2.1's density was not measured.
 - The spare reach's BIST rows time ``u_regs.u_sync_bist_fail.stage1``
   without release 2.1's BIST constraint and show a false miss there.
