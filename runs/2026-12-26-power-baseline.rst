@@ -27,8 +27,34 @@ hour and a half), so the phase benches run in Verilator with cell models read
 from the typical Liberty. On 1.05 ms of idle both simulators gave the same
 toggles on all 62,847 nets (within 1e-5 per ns) and 1.0697 against
 1.0692 mW. The whole workload run through the phase pipeline was not
-finished when this record was written, so the simulation step is compared
-with sign-off's only on idle.
+finished when this record was written, so the simulation step was first
+compared with sign-off's only on idle.
+
+A later run closed that gap. The pipeline's workload bench (``make
+power-calibration``'s steps, run one by one on commit 0ab2ad3's files) ran
+sign-off's bench run ``workload`` over its whole 2.985 ms on release 2.0's
+final netlist, rebuilt by a clean clone of commit 0ab2ad3 (final DEF
+45f59147...), in 40 minutes of simulation, and the timer step read the
+typical SPEF of that clone's recorded sign-off. Against that sign-off's
+report:
+
+.. code-block:: text
+
+   figure          sign-off          workload simulated here
+   total             43.209                 43.199 ( -0.02 %)
+   internal          28.593                 28.593 ( -0.00 %)
+   switching         14.601                 14.592 ( -0.06 %)
+   leakage            0.014                  0.014 ( +0.00 %)
+   clock              8.633                  8.633 ( +0.00 %)
+   sequential        19.793                 19.793 ( +0.00 %)
+   combinational     12.792                 12.792 ( -0.00 %)
+   macro              1.990                  1.981 ( -0.45 %)
+
+By unit, against sign-off's own per-instance table, every unit agrees to
+the microwatt except u_nsss, 9 uW lower in its macros (the edited u_re0 and
+u_re1 Liberty above), as when the timer step reads sign-off's own
+activity. On the workload run, the simulation and activity steps move no
+figure by more than the 9 uW that the timer step alone gives.
 
 Phases
 ------
