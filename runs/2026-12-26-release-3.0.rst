@@ -65,6 +65,11 @@ Runs
      - ``.ci/run`` with an empty HOME
      - 26 steps pass in 11.6 minutes, beside the recorded builds (load
        about 8)
+   * - CI
+     - 1ad4ed4
+     - ``.ci/run`` with an empty HOME
+     - 26 steps pass in 11.3 minutes, beside the recorded ``make signoff``'s
+       builds and a power simulation (load about 5)
 
 Every clean clone had the lock folder beside it, so that sign-off judged
 the lock. The working tree and all three clean clones built the same final

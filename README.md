@@ -20,8 +20,7 @@ The current release is 3.0, the power respin of release 2.1's function on
 new base layers ([release 3.0](doc/release_3.0.rst)). The figures come from
 the recorded sign-off of a clean clone of commit 17d2d0d
 ([release 3.0 record](runs/2026-12-26-release-3.0.rst)), and the energy from
-the phase power runs on the same layout with sign-off's parasitics. The release documents
-hold the full tables.
+the phase power runs on the same layout with sign-off's parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,7 +39,7 @@ hold the full tables.
 | routing, DRC, LVS, IR | clean; Metal1 to Metal5; 3% per rail | pass; TopMetal2 empty; 0.094% | sign-off, `make check-tm2` |
 | slices, scan | 828 registers within 5 um; every chain shifts | 828 at 0.00 um; 9 chains shift; 3 planted capture faults seen | `make v3-layout-checks` |
 | hand-off views | abstract equal to release 2.0's; Liberty agrees with the block | geometry equal, antenna figures of 78 pins differ (open); 28 of 28 within 10 ps | `make v3-views`, `make check-v3-views` |
-| CI | about 20 minutes | 26 steps in 11.6 minutes on a clean clone of ee7536b with an empty HOME | `.ci/run` |
+| CI | about 20 minutes | 26 steps in 11.3 minutes on a clean clone of 1ad4ed4 with an empty HOME | `.ci/run` |
 
 ## Releases
 
