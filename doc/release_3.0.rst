@@ -58,7 +58,11 @@ ended with ``SIGNOFF PASS`` (30 passed). Its 14 rows of ``runs/signoff.csv``
 are commit 1b0f14c. On a fresh clone of 1b0f14c, ``make v3-route`` and then
 ``signoff run signoff/baltrum_acq_v3.toml --release`` ended with
 ``SIGNOFF PASS``, release true, the recorded figures matched and nothing
-open. Both built the final DEF with sha256 fc3d1762...
+open. Both built the final DEF with sha256 fc3d1762... The recorded
+``make signoff`` of all five releases on a clean clone of commit 0ab2ad3
+built the same DEF and ended with ``SIGNOFF PASS`` at all five
+configurations, with release 3.0's recorded rows unchanged, and its energy
+check passed (52.25%).
 
 Targets and results
 -------------------

@@ -55,6 +55,19 @@ Runs
        (52.25%). At landing the sign-offs of releases 1.0 and 1.1 had
        passed 27 and 28 checks with none failed and were in their DRC, and
        release 2.1's had not started
+   * - recorded ``make signoff`` of all five releases, repeated
+     - 0ab2ad3
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2`` on a clean
+       clone with an empty build folder and HOME
+     - exit 0 in 207.8 minutes: the five releases from the RTL to their
+       final DEFs (below), their views and every own check in 48 minutes;
+       ``SIGNOFF PASS`` at all five configurations (releases 1.0, 2.0 and
+       3.0 30 passed, releases 1.1 and 2.1 31 passed, ``lock`` passed in
+       each, the kit's extra DRC rules run), two side by side; the same
+       five surviving mutants as before in each; ``make spare-power``;
+       ``make energy`` 898.754 to 429.121 uJ, 52.25%, PASS. The rows that
+       ``--record`` wrote left ``runs/signoff.csv`` equal to the commit's,
+       so every release's recorded figures repeat
    * - CI
      - 771fe3c
      - ``.ci/run`` with an empty HOME
@@ -71,10 +84,10 @@ Runs
      - 26 steps pass in 11.3 minutes, beside the recorded ``make signoff``'s
        builds and a power simulation (load about 5)
 
-Every clean clone had the lock folder beside it, so that sign-off judged
-the lock. The working tree and all three clean clones built the same final
-DEF of release 3.0, and the clean clone of the recorded ``make signoff``
-rebuilt the released DEFs of the other four:
+Every clean clone had the lock folder beside it, so that sign-off judged the
+lock. The working tree and all four clean clones built the same final DEF of
+release 3.0, and both clean clones of the recorded ``make signoff`` rebuilt
+the released DEFs of the other four:
 
 .. code-block:: text
 
@@ -84,7 +97,18 @@ rebuilt the released DEFs of the other four:
    6fc01c27e3b25b5d...  build/eco2/final.def  (release 2.1)
    fc3d17627540d4015b73ec05a401af8e213751f97e5fc0d24df288dccfc93bcb  build/v3/final.def  (release 3.0)
 
-From the recorded run's report:
+The last lines of the five sign-off logs of the repeated recorded
+``make signoff`` (commit 0ab2ad3):
+
+.. code-block:: text
+
+   SIGNOFF PASS baltrum_acq: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS baltrum_acq_eco1: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS baltrum_acq_v2: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS baltrum_acq_eco2: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS baltrum_acq_v3: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+From the recorded run of 17d2d0d's report:
 
 .. code-block:: text
 

@@ -334,3 +334,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 after routing
      - 0 (sign-off DRC)
      - 889,586 (sign-off)
+   * - :doc:`2026-12-26-release-3.0` (pass)
+     - 0ab2ad3
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS for releases 1.0, 1.1, 2.0, 2.1 and 3.0; energy PASS
+     - +0.725, +0.725, +0.403, +0.403, +0.448 (sign-off)
+     - 0
+     - +0.113, +0.113, +0.120, +0.120, +0.116 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 901,570 (releases 2.0 and 2.1), 889,586 (release 3.0) (sign-off)

@@ -62,13 +62,11 @@ release 3.0's power levers as patches, and the testbench's twelve runs carry
 `bist_status` (release 2.1) and `bist_retain` (release 3.0). All five
 layouts, their views and the project's own checks on them are done (scan,
 four-state, slice, clock, exception, TopMetal2, view, constraint and
-floorplan checks, with each release's pin and spare rules), release 3.0's
-energy check passes, and every sign-off check passes on release 3.0's
-recorded and release runs and on releases 1.0 to 2.1 in the recorded run
-of bc3f5e0. The recorded `make signoff` of all five releases on 17d2d0d
-rebuilt every release's final DEF and passed releases 3.0 and 2.0, but had
-not ended at landing: 1.0 and 1.1 were in their DRC and 2.1 had not started
-([release 3.0 record](runs/2026-12-26-release-3.0.rst)). It stays open.
+floorplan checks, with each release's pin and spare rules), and release
+3.0's energy check passes. The recorded `make signoff` of a clean clone of
+0ab2ad3 rebuilt all five final DEFs and ended with SIGNOFF PASS at all five
+configurations and the energy check passed
+([release 3.0 record](runs/2026-12-26-release-3.0.rst)).
 `signoff/` has no pending list.
 
 These points are open and not covered by a sign-off check. The release
@@ -136,7 +134,7 @@ The release documents describe every target. `build/` may be a link to a
 folder under `/var/cache`. Every stage is redone when the content of its
 inputs changes. From the floorplan to the GDS each release's flow takes
 about 3 to 8 minutes at 4 threads and the ECO under a minute, and
-`make signoff` about 110 minutes for four releases (bc3f5e0).
+`make signoff` 208 minutes for five releases (0ab2ad3).
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
