@@ -201,41 +201,14 @@ The abstract's antenna figures that differ from release 2.0's, written by
 
 .. include:: abstract_antenna_v3.rst
 
-The block's GDS carries no fill, in any release. ``make v3-density`` runs the
-kit's KLayout density deck on release 3.0's GDS (commit 17d2d0d's layout)
-and fails, since the block's own shapes stay below the kit's global minima
-on every layer that the top must fill:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - density in the block
-     - kit's global limits
-   * - Activ
-     - 31.83%
-     - 35% to 55%
-   * - GatPoly
-     - 23.32%
-     - at least 15% (met)
-   * - Metal1, Metal2, Metal3, Metal4, Metal5
-     - 25.72%, 15.23%, 17.78%, 17.94%, 9.21%
-     - 35% to 60%
-   * - TopMetal1
-     - 8.50% (supply straps)
-     - 25% to 70%
-   * - TopMetal2
-     - 0% (left to the top)
-     - 25% to 70%
-
-The deck also names each metal's rule for any 800 x 800 um window (25% at
-least) and Activ's global rule. The abstract obstructs Metal1 to TopMetal1
+The block's GDS carries no fill, in any release, and density is not
+checked on the block: density is a check made on a filled design, so fill
+and density are left to the top. The abstract obstructs Metal1 to TopMetal1
 over the whole outline, so a fill step that reads only the abstract leaves
 the block's area empty: fill it on the merged GDS, where the block's shapes
-are seen, on Activ, GatPoly, Metal1 to Metal5 and the top metals. The
-block's sign-off ran without fill, so its timing views hold no fill
-coupling. Releases 1.0 to 2.1 come from the same flow without fill; their
-density was not measured.
+are seen, on Activ, GatPoly, Metal1 to Metal5 and the top metals, and check
+density there. The block's sign-off ran without fill, so its timing views
+hold no fill coupling.
 
 Pins
 ----

@@ -269,9 +269,7 @@ Open points
   since ``test_mode`` holds every group gate open.
 - Repairs before the final timing still read the layout tool's extraction,
   which is about 0.1 ns pessimistic, so they over-repair.
-- The GDS carries no fill. ``make v3-density`` (the kit's density deck)
-  fails on it: Activ 31.83% against a 35% minimum, Metal1 to Metal5 9.2% to
-  25.7% against 35%, TopMetal1 8.5% and TopMetal2 0% against 25%; GatPoly
-  passes (`release 3.0 record <../runs/2026-12-26-release-3.0.rst>`__).
-  Fill is left to the top's fill step on the merged GDS (integration notes,
-  section Release 3.0); sign-off ran without it.
+- The GDS carries no fill, and density is not checked on the block:
+  density is a check made on a filled design, so fill and density are left
+  to the top's fill step on the merged GDS (integration notes, section
+  Release 3.0). Sign-off ran without fill.

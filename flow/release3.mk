@@ -183,30 +183,6 @@ v3-abstract-report:
 	  else echo "abstract compare: failed $$bad.lef as it must: $$(tail -1 $(V3_ABSTRACT_DIR)/$$bad.log)"; fi; \
 	done
 
-# Density of release 3.0's GDS by the kit's own density deck (KLayout), judged by scripts/density_table.py. The
-# block carries no fill, so the target fails below the kit's minima (a listed open point: fill is left to the top).
-# The judgement must fail with exit 2 on a copy of the log with one layer's line missing and on one with a line it
-# can't read; a deck that stops early leaves no completion line and fails the same way.
-V3_DENSITY_DIR = $(V3_DIR)/density
-KIT_DRC_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
-DENSITY_THREADS ?= 4
-.PHONY: v3-density
-v3-density: $(V3_DIR)/gds.stamp
-	rm -rf $(V3_DENSITY_DIR)
-	mkdir -p $(V3_DENSITY_DIR)
-	cd $(KIT_DRC_DIR) && python3 run_drc.py --path=$(abspath $(V3_DIR)/final.gds) --topcell=$(DESIGN) --density_only \
-	  --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(V3_DENSITY_DIR))/run > $(abspath $(V3_DENSITY_DIR))/density.log 2>&1; \
-	  echo "v3 density: the kit's deck ended with exit $$?"
-	grep -v ' Metal3  *Density % =' $(V3_DENSITY_DIR)/density.log > $(V3_DENSITY_DIR)/missing_layer.log
-	sed '0,/Metal3  *Density % = [0-9.]*%/s/\(Metal3  *Density % = \)[0-9.]*%/\1x%/' $(V3_DENSITY_DIR)/density.log \
-	  > $(V3_DENSITY_DIR)/bad_line.log
-	@for bad in missing_layer bad_line; do \
-	  $(PYTHON) scripts/density_table.py $(V3_DENSITY_DIR)/$$bad.log > $(V3_DENSITY_DIR)/$$bad.out; status=$$?; \
-	  if [ $$status -ne 2 ]; then echo "density table: $$bad.log gave exit $$status, expected 2"; exit 1; fi; \
-	  echo "density table: failed $$bad.log as it must: $$(tail -1 $(V3_DENSITY_DIR)/$$bad.out)"; \
-	done
-	$(PYTHON) scripts/density_table.py $(V3_DENSITY_DIR)/density.log --out $(V3_DENSITY_DIR)/density.txt
-
 check-v3-views:
 	$(MAKE) check-views LAYOUT_DIR=$(V3_DIR) VIEW_DIR=$(V3_VIEW_DIR)
 

@@ -333,4 +333,5 @@ Not checked
   ``flow/spare_rules_v2.txt`` and passes on its placed and final DEFs.
 - Releases 1.0 to 2.1 were not rebuilt here. No file that their stages
   read was changed.
-- The netlist has no power levers yet. The lead rebuilds with them.
+- The netlist has no power levers yet. Release 3.0's layout with them is
+  recorded in the release 3.0 record.

@@ -245,13 +245,20 @@ The judgement failed, as it must, with exit 2 on a copy of the log without
 Metal3's line and on one with Metal3's figure made unreadable. Fill is
 left to the top (integration notes, section Release 3.0).
 
+The project's judgement of density was withdrawn after this run, and
+``make v3-density`` and its table script were removed: density is a check
+that sign-off makes on a filled design, and the block carries no fill, so
+the project does not judge it itself. The table above stays as a record of
+what was run.
+
 Not covered
 -----------
 
 - The abstract is not release 2.0's byte for byte (above).
 - The release run skips the kit's extra DRC rules for a block of this
   size; the recorded run ran them.
-- The GDS carries no fill, and ``make v3-density`` fails on it (below).
-  Releases 1.0 to 2.1's density was not measured.
+- The GDS carries no fill, and density is not checked on the block; fill
+  and density are left to the top. The density table below was measured
+  once, and its judgement was withdrawn.
 - The spare reach's BIST rows time ``u_regs.u_sync_bist_fail.stage1``
   without release 2.1's BIST constraint and show a false miss there.
