@@ -61,7 +61,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff $SDC
+# The constraints folder may be read too, since a release's constraints in a folder below it source the common ones
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $SDC
 
 # Keep the clock gates and observation registers
 # Always-enabled gates and the test-only observation registers have no functional reader and would be removed.
