@@ -26,10 +26,11 @@ outline: $(PNR_NETLIST)
 $(STAGE_DIR):
 	mkdir -p $@
 
-# Stage rule: name, script, upstream stage (none: the netlist), extra inputs, settings, folder, netlist
+# Stage rule: name, script, upstream stage (none: the netlist), extra inputs, settings, folder, netlist, and the
+# settings that the stage takes in place of the common ones (NAME=VALUE words, release 4.0)
 define stage_in
 $(6)/$(1).stamp: $(if $(3),$(6)/$(3).stamp,$(7)) FORCE | $(6)
-	@STAGE_DIR=$(6) $(if $(3),STAGE_INPUT_ODB=$(6)/$(3).odb,PNR_NETLIST=$(7)) $(PYTHON) flow/stamp.py $$@ \
+	@$(8) STAGE_DIR=$(6) $(if $(3),STAGE_INPUT_ODB=$(6)/$(3).odb,PNR_NETLIST=$(7)) $(PYTHON) flow/stamp.py $$@ \
 	  --inputs flow/$(2) flow/open.tcl $(4) $(if $(3),$(6)/$(3).odb,$(7)) \
 	  --values $(foreach v,$(5),'$(v)=$($(v))') \
 	  --outputs $(6)/$(1).odb $(6)/$(1).def \
@@ -75,6 +76,9 @@ include power/power.mk
 include flow/v3_sources.mk
 include tools/v3.mk
 include flow/release3.mk
+include flow/v4_sources.mk
+include tools/v4.mk
+include flow/release4.mk
 
 # Stream the final layout with the kit's cell and macro layouts
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE
@@ -110,7 +114,7 @@ MODES = func shift bist
 constraint-check: $(STAGE_DIR)/global_place.stamp
 	@for mode in $(MODES); do \
 	  echo "constraint check: $$mode"; \
-	  STAGE_INPUT_ODB=$(STAGE_DIR)/global_place.odb CHECK_SDC=constraints/$$mode.sdc \
+	  STAGE_INPUT_ODB=$(STAGE_DIR)/global_place.odb CHECK_SDC=$(SDC_DIR)/$$mode.sdc \
 	    $(call pnr_stage,flow/constraint_check.tcl,$(STAGE_DIR)/check_$$mode.log) > /dev/null || exit 1; \
 	done
 	$(PYTHON) flow/check_log.py $(foreach mode,$(MODES),$(STAGE_DIR)/check_$(mode).log)

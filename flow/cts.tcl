@@ -41,7 +41,7 @@ report_cts -out_file $::env(STAGE_DIR)/cts.tree.txt
 # Time the ports against the tree
 set ::clock_tree_built 1
 foreach mode $::env(TIMING_MODES) {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
 }
 estimate_parasitics -placement
 puts "cts: after the tree"

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] open_corners.tcl]
 source [file join [file dirname [info script]] slice_slots.tcl]
 # Read every mode with release 2.1's BIST result constraint after it, as sign-off reads them
 foreach mode $::env(TIMING_MODES) {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
   read_sdc -mode $mode $::env(V3_EXTRA_SDC)
 }
 foreach mode $::env(TIMING_MODES) {
@@ -85,7 +85,7 @@ report_cts -out_file $::env(STAGE_DIR)/cts.tree.txt
 # Time the ports against the tree
 set ::clock_tree_built 1
 foreach mode $::env(TIMING_MODES) {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
   read_sdc -mode $mode $::env(V3_EXTRA_SDC)
 }
 estimate_parasitics -placement

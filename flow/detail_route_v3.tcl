@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] open_corners.tcl]
 set ::clock_tree_built 1
 # Read every mode with release 2.1's BIST result constraint after it, as sign-off reads them
 foreach mode $::env(TIMING_MODES) {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
   read_sdc -mode $mode $::env(V3_EXTRA_SDC)
 }
 foreach mode $::env(TIMING_MODES) {

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] open_corners.tcl]
 set ::clock_tree_built 1
 foreach mode $::env(TIMING_MODES) {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
   read_sdc -mode $mode $::env(ECO_SDC)
 }
 foreach mode $::env(TIMING_MODES) {

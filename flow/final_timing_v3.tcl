@@ -44,7 +44,7 @@ if {![file exists $nominal]} {
 # Time the mode at the corner
 # The SPEF comes first, because the port budgets take their reference register from the clock arrivals then.
 read_spef $::env(STAGE_DIR)/final.open.$corner.spef
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 read_sdc $::env(V3_EXTRA_SDC)
 set line [format "%-12s setup wns %7.3f tns %9.3f   hold wns %7.3f tns %9.3f" ${mode}_$corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]

@@ -27,7 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Each mode gets its own SDC, so that shift and BIST paths are repaired as sign-off times them.
 proc read_modes {} {
   foreach mode $::env(TIMING_MODES) {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
   }
   foreach mode $::env(TIMING_MODES) {
     foreach corner $::corners {

@@ -17,6 +17,8 @@ export NUM_CORES = 4
 
 # Inputs
 export FLOW_SDC ?= constraints/func.sdc
+# The folder of the modes' constraints (func.sdc, shift.sdc, bist.sdc): release 4.0 has its own
+export SDC_DIR ?= constraints
 OUTLINE_FILE ?= flow/outline.mk
 include $(OUTLINE_FILE)
 export DIE_AREA CORE_AREA OUTLINE_UTILIZATION

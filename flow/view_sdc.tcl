@@ -14,7 +14,7 @@ foreach corner $::corners {
 
 # Read the mode's constraints
 set mode $::env(VIEW_MODE)
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 puts "view sdc: $mode read with [llength [all_clocks]] clocks at corners $::corners"
 
 # Write the view, and the session's own record for the check

@@ -19,7 +19,7 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(LIB_CORNERS)
 set scene ${mode}_$corner
 set ::reading_mode $mode
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 read_spef $::env(SPEF_DIR)/final.$corner.spef
 
 # Walk each tree from its port to the clock pins

@@ -9,7 +9,7 @@
 set ::env(LIB_CORNERS) slow
 source [file join [file dirname [info script]] .. flow open_corners.tcl]
 set ::clock_tree_built 1
-read_sdc constraints/$::env(ECO_MODE).sdc
+read_sdc $::env(SDC_DIR)/$::env(ECO_MODE).sdc
 read_sdc $::env(ECO_SDC)
 read_spef $::env(ECO_SPEF)
 

@@ -50,7 +50,7 @@ foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path 
     interp alias {} ::$command {} $origin
   }
 }
-source constraints/$mode.sdc
+source $::env(SDC_DIR)/$mode.sdc
 puts "exception report: $mode has [llength $::exceptions] exceptions"
 
 # Find the heading of the block that holds a line

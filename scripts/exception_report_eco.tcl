@@ -18,7 +18,7 @@ if {[llength $::eco_first_stages] == 0} {
 rename source ::eco_plain_source
 proc source {args} {
   set result [uplevel 1 [list ::eco_plain_source {*}$args]]
-  if {[lindex $args end] eq "constraints/$::env(EXCEPTION_MODE).sdc" && [info exists ::classes]} {
+  if {[lindex $args end] eq "$::env(SDC_DIR)/$::env(EXCEPTION_MODE).sdc" && [info exists ::classes]} {
     dict set ::classes "ECO 2: the BIST result into hclk" [list "synchronizer first stage" $::eco_first_stages]
     uplevel #0 [list ::eco_plain_source $::eco_sdc]
   }

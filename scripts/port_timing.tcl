@@ -67,7 +67,7 @@ if {[info exists ::env(PORT_TIMING_VIEW)]} {
   set ::clock_tree_built 1
   source [file join [file dirname [info script]] .. flow open_corners.tcl]
   set libraries $::env([string toupper $corner]_LIB_FILES)
-  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode func $::env(SDC_DIR)/func.sdc
   set_mode ports
   constrain_ports
   define_scene func -mode func -liberty $libraries

@@ -22,7 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the SPEF there, because the port budgets take their reference register from the clock arrivals at that moment.
 set parasitics $::env(REACH_PARASITICS)
 if {$parasitics eq "placement"} {
-  read_sdc constraints/$mode.sdc
+  read_sdc $::env(SDC_DIR)/$mode.sdc
   source $::env(RC_FILE)
   estimate_parasitics -placement
 } elseif {$parasitics eq "extract"} {
@@ -46,7 +46,7 @@ if {$parasitics eq "placement"} {
     puts "spare reach: extracted $spef"
   }
   read_spef $spef
-  read_sdc constraints/$mode.sdc
+  read_sdc $::env(SDC_DIR)/$mode.sdc
 } else {
   error "REACH_PARASITICS must be placement or extract, not $parasitics"
 }
