@@ -2,7 +2,8 @@
 
 ECO2_BENCH_DIR = build/eco2_bench
 BIST_STATUS_SEEDS ?= 1 2 3 4
-BIST_STATUS_ARGS = +test=bist_status +sram_stuck_bit=5 +period_ns=8.695
+BIST_STATUS_PERIOD ?= 8.695
+BIST_STATUS_ARGS = +test=bist_status +sram_stuck_bit=5 +period_ns=$(BIST_STATUS_PERIOD)
 ID_REVISION ?= 1
 BIST_STATUS_RTL ?= $(ECO2_DIR)/rtl
 NETLIST ?= $(ECO2_SYNTH_NETLIST)

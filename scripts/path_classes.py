@@ -38,7 +38,7 @@ def main():
     classes = {}
     for row in rows:
         classes.setdefault((row["unit"], row["class"]), []).append(row)
-    out = [f"{len(rows)} endpoints in {len(classes)} classes, total negative slack "
+    out = [f"{len(rows)} endpoints in {len(classes)} classes, slack summed over them "
            f"{sum(r['slack'] for r in rows):.3f} ns",
            f"{'unit':<20} {'endpoints':>9} {'worst':>7} {'median':>7} {'depth':>5} {'wire um':>7} {'skew':>6} "
            f"{'ocv':>6} {'data':>6}  class (launch -> capture)"]
