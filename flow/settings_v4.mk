@@ -34,7 +34,7 @@ V4_ECO_SETUP_MARGIN ?= 0.2
 V4_CTS_CLUSTER_DIAMETER ?= $(V3_CTS_CLUSTER_DIAMETER)
 
 # Floorplan check
-V4_SPARE_RULES = flow/spare_rules_v3.txt
+V4_SPARE_RULES = flow/spare_rules_v4.txt
 
 # The settings that release 4.0's stages take in place of the common ones
 V4_ENV = SDC_DIR=$(V4_SDC_DIR) FLOW_SDC=$(V4_FLOW_SDC) V3_ECO_SETUP_MARGIN=$(V4_ECO_SETUP_MARGIN) \

@@ -68,6 +68,14 @@ step v3-equivalence make equivalence-placed-v3
 step v3-scan-shift scripts/scan_shift.sh build/v3/detail_place.v build/v3/scan_chains.txt
 step v3-early-signoff signoff_step build/ci/v3_early.log run signoff/baltrum_acq_v3.toml --early build/v3/detail_place.def --out build/signoff/ci-v3-early
 
+# Release 4.0: its function at 130 MHz, its flow through the spares to detailed placement, and its placed netlist
+step v4-sources make v4-sources
+step v4-function signoff_step build/ci/v4_function.log run signoff/baltrum_acq_v4.toml --only lock,design,bench --out build/signoff/ci-v4-function
+step v4-flow-to-detailed-placement make ci-flow-v4
+step v4-spare-rules-fail-on-faults make check-floorplan-v4-faults
+step v4-equivalence make equivalence-placed-v4
+step v4-early-signoff signoff_step build/ci/v4_early.log run signoff/baltrum_acq_v4.toml --early build/v4/detail_place.def --out build/signoff/ci-v4-early
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
