@@ -109,12 +109,13 @@ def main():
         fail("no logic cell")
 
     # Find the logic cells outside every placement blockage, where the grid may put spares
+    # A partial blockage counts as a full one here.
     text = open(args.def_path).read()
     section = re.search(r"^BLOCKAGES (\d+) ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if not section:
         fail(f"no BLOCKAGES section in {args.def_path}")
     boxes = [tuple(int(v) for v in box) for box in
-             re.findall(r"- PLACEMENT (?:\+ SOFT )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", section.group(2))]
+             re.findall(r"- PLACEMENT (?:\+ SOFT |\+ PARTIAL [0-9.]+ )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", section.group(2))]
     if len(boxes) != int(section.group(1)):
         fail(f"{len(boxes)} of {section.group(1)} placement blockages read")
     free = numpy.ones(len(logic), dtype=bool)
