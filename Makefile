@@ -79,6 +79,7 @@ include flow/release3.mk
 include flow/v4_sources.mk
 include tools/v4.mk
 include flow/release4.mk
+include power/energy_v4.mk
 
 # Stream the final layout with the kit's cell and macro layouts
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE
@@ -366,13 +367,13 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 
-# Rebuild releases 1.0, 1.1, 2.0, 2.1 and 3.0 from the RTL and sign them off
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The five configurations are signed off side
+# Rebuild releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 from the RTL and sign them off
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The six configurations are signed off side
 # by side, SIGNOFF_JOBS at a time (a sign-off's DRC takes about 14 GB), each with its log in build/signoff_logs,
-# while the phase power simulations of releases 2.0 and 3.0 run. The energy check then takes sign-off's parasitics,
-# and the target fails if any step fails.
+# while the phase power simulations of releases 2.0, 3.0 and 4.0 run. The energy check of release 3.0 and the
+# energy report of release 4.0 then take sign-off's parasitics, and the target fails if any step fails.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CONFIGS = $(DESIGN)_v3 $(DESIGN)_v2 $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
+SIGNOFF_CONFIGS = $(DESIGN)_v4 $(DESIGN)_v3 $(DESIGN)_v2 $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
@@ -409,13 +410,26 @@ signoff:
 	$(MAKE) v3-xcheck
 	$(MAKE) bist-status-v3
 	$(MAKE) v3-spare-reach V3_REACH_RELEASES=3.0=$(V3_DIR)
+	$(MAKE) v4-route
+	$(MAKE) v4-views
+	$(MAKE) check-v4-views
+	$(MAKE) v4-abstract-report
+	$(MAKE) v4-arcs
+	$(MAKE) v4-layout-checks
+	$(MAKE) check-floorplan-v4-faults
+	$(MAKE) v4-xcheck
+	$(MAKE) bist-status-v4
+	$(MAKE) v4-spare-reach
 	mkdir -p build/signoff_logs
 	status=0; \
 	$(MAKE) energy-activity > build/signoff_logs/energy_activity.log 2>&1 & activity=$$!; \
+	$(MAKE) energy-activity-v4 > build/signoff_logs/energy_activity_v4.log 2>&1 & activity_v4=$$!; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
 	  sh -c 'signoff run signoff/CONFIG.toml $(SIGNOFF_FLAGS) > build/signoff_logs/CONFIG.log 2>&1' || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 build/signoff_logs/$$config.log)"; done; \
 	wait $$activity || { echo "energy activity: FAIL, see build/signoff_logs/energy_activity.log"; status=1; }; \
+	wait $$activity_v4 || { echo "energy activity of release 4.0: FAIL, see build/signoff_logs/energy_activity_v4.log"; status=1; }; \
 	$(MAKE) spare-power || status=1; \
 	$(MAKE) energy || status=1; \
+	$(MAKE) energy-v4 || status=1; \
 	exit $$status

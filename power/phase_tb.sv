@@ -16,7 +16,6 @@ module phase_tb;
   localparam logic [31:0] CMD_NPSS = 32'h1;
   localparam logic [31:0] CMD_NSSS = 32'h2;
 
-  localparam real CORE_HALF = 4.348;
   localparam real HCLK_HALF = 10.417;
   localparam int FILL_SAMPLES = 2048;
   localparam int FRAME_SAMPLES = 19200;
@@ -84,7 +83,16 @@ module phase_tb;
   );
 
   // clocks
-  always #(CORE_HALF) core_clk = ~core_clk;
+  function automatic real core_period();
+    real period = 8.695;
+    void'($value$plusargs("core_period_ns=%f", period));
+    return period;
+  endfunction
+
+  // Round the half period up to the picosecond of the timescale, so that 8.695 ns runs as 8.696 ns as it always
+  // has. Rounding to nearest would leave the tie to the simulator.
+  real core_half = $ceil(core_period() * 500.0 - 1.0e-6) / 1000.0;
+  always #(core_half) core_clk = ~core_clk;
   initial begin
     #3.701;
     forever #(HCLK_HALF) hclk = ~hclk;
@@ -205,6 +213,9 @@ module phase_tb;
   longint core_edges = 0;
   longint hclk_edges = 0;
   longint window_samples = 0;
+  longint last_sample_edge = 0;
+  longint spacing_min = 0;
+  longint spacing_max = 0;
   longint reads [MACROS];
   longint writes [MACROS];
 
@@ -212,6 +223,15 @@ module phase_tb;
     if (window_open) begin
       core_edges++;
       window_samples += fe_valid;
+      if (fe_valid) begin
+        if (window_samples > 1) begin
+          if (spacing_min == 0 || core_edges - last_sample_edge < spacing_min)
+            spacing_min = core_edges - last_sample_edge;
+          if (core_edges - last_sample_edge > spacing_max)
+            spacing_max = core_edges - last_sample_edge;
+        end
+        last_sample_edge = core_edges;
+      end
     end
   always @(posedge hclk)
     if (window_open)
@@ -335,6 +355,8 @@ module phase_tb;
     $display("[%0.1f ns] window closes", $realtime);
     $display("WINDOW %s from_ns %0.3f to_ns %0.3f core_edges %0d hclk_edges %0d samples %0d",
              phase_name, window_opened, $realtime, core_edges, hclk_edges, window_samples);
+    if (window_samples > 1)
+      $display("SAMPLES %s spacing %0d to %0d core_clk edges", phase_name, spacing_min, spacing_max);
     foreach (reads[k]) begin
       reads[k] = 0;
       writes[k] = 0;
@@ -459,7 +481,7 @@ module phase_tb;
     do read_status(status); while (status[5:4] == 2'd2);
     sweep_from = $realtime;
     $display("[%0.1f ns]   DFT about %0d core cycles (STATUS polling), sweep from %0.1f ns", $realtime,
-             int'((sweep_from - dft_from) / (2.0 * CORE_HALF)), sweep_from);
+             int'((sweep_from - dft_from) / (2.0 * core_half)), sweep_from);
     run_window("sweep", 32'h0000_0034, 32'h0000_0034);
   endtask
 
@@ -502,9 +524,11 @@ module phase_tb;
       window_ns = 1050000.0;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    sample_step = longint'(1.92 / 115.009 * 4294967296.0);
+    // Take the step against the clock rate rounded to the kHz (115.009 MHz at 8.695 ns), which keeps the sample
+    // instants of the 8.695 ns runs.
+    sample_step = longint'(1.92 / ($floor(1.0e6 / core_period() + 0.5) / 1000.0) * 4294967296.0);
     $display("phase_tb: phase %s, window from %0.1f ns for %0.1f ns, core_clk %0.3f ns, hclk %0.3f ns",
-             phase_name, window_from_ns, window_ns, 2.0 * CORE_HALF, 2.0 * HCLK_HALF);
+             phase_name, window_from_ns, window_ns, 2.0 * core_half, 2.0 * HCLK_HALF);
 
     reset_all();
     case (phase_name)

@@ -14,6 +14,11 @@ POWER_BENCHES ?= phase
 POWER_SIM_THREADS ?= 2
 # The sweep's length in cycles, as the bench run workload measures it (NSSS latency)
 POWER_SWEEP_CYCLES ?= 333477
+# core_clk period in ns, which the bench runs and the acquisition's cycle counts are timed at
+POWER_CORE_PERIOD ?= 8.695
+power_core_period = $(or $(shell awk -v period='$(POWER_CORE_PERIOD)' \
+    'BEGIN { if (period ~ /^[0-9]+(\.[0-9]+)?$$/ && period > 0) print period }'), \
+    $(error POWER_CORE_PERIOD must be a period in ns, not "$(POWER_CORE_PERIOD)"))
 POWER_PHASES := search capture sweep idle
 POWER_PARTS := scan dft
 
@@ -33,9 +38,14 @@ POWER_WINDOW_search := 500000 1050000
 POWER_WINDOW_capture := 100000 0
 POWER_WINDOW_sweep := 600000 1050000
 POWER_WINDOW_idle := 20000 1050000
-POWER_WINDOW_scan := 188000 16000
-POWER_WINDOW_dft := 140000 100000
 POWER_WINDOW_workload := 0 0
+
+# The scan's and the DFT's windows must fall inside parts of a fixed number of cycles, so they are set at 8.695 ns
+# and scaled with the period.
+power_scaled_window = $(shell awk -v period=$(power_core_period) \
+    'BEGIN { printf "%.0f %.0f", $(1) * period / 8.695, $(2) * period / 8.695 }')
+POWER_WINDOW_scan = $(call power_scaled_window,188000,16000)
+POWER_WINDOW_dft = $(call power_scaled_window,140000,100000)
 
 .PHONY: phase-power phase-power-tables phase-activity energy-check energy-check-fails power-calibration
 
@@ -50,7 +60,7 @@ phase-activity: $(foreach phase,$(POWER_PHASES) $(POWER_PARTS),$(POWER_OUT)/$(ph
 $(POWER_OUT)/phases.txt: $(foreach phase,$(POWER_PHASES) $(POWER_PARTS),$(POWER_OUT)/$(phase)/table.json) \
         scripts/phase_power.py
 	python3 scripts/phase_power.py summary --dir $(POWER_OUT) --netlist $(POWER_NETLIST) \
-	    --sweep-cycles $(POWER_SWEEP_CYCLES) --parts $(POWER_PARTS)
+	    --core-period $(power_core_period) --sweep-cycles $(POWER_SWEEP_CYCLES) --parts $(POWER_PARTS)
 
 .PRECIOUS: $(POWER_OUT)/%/sim.log $(POWER_OUT)/%/nets.tsv $(POWER_OUT)/%/instances.tsv
 
@@ -78,7 +88,8 @@ $(POWER_OUT)/%/nets.tsv: $(POWER_OUT)/%/sim.log scripts/phase_power.py
 $(POWER_OUT)/%/sim.log: $(POWER_BENCH)/engine
 	@mkdir -p $(POWER_OUT)/$*
 	PHASE_SIM_THREADS=$(POWER_SIM_THREADS) tools/phase_sim_run.sh run $(POWER_BENCH) $(POWER_OUT)/$* $* \
-	    $(POWER_WINDOW_$*) > $(POWER_OUT)/$*/sim.run.log 2>&1 || { tail -20 $(POWER_OUT)/$*/sim.run.log; exit 1; }
+	    $(POWER_WINDOW_$*) +core_period_ns=$(power_core_period) \
+	    > $(POWER_OUT)/$*/sim.run.log 2>&1 || { tail -20 $(POWER_OUT)/$*/sim.run.log; exit 1; }
 	@grep -Eq "^(PHASE PASS $*|BENCH PASS)$$" $(POWER_OUT)/$*/sim.run.log || { tail -20 $(POWER_OUT)/$*/sim.run.log; exit 1; }
 	@grep -q "(DURATION" $(POWER_OUT)/$*/activity.saif || { echo "phase power: no activity for $*"; exit 1; }
 	mv $(POWER_OUT)/$*/sim.run.log $@

@@ -280,7 +280,7 @@ def format_table(table):
 
 def reference_parts(args):
     """Main part and sub-part of each phase, with their lengths in seconds."""
-    cycle = CORE_PERIOD_NS * 1e-9
+    cycle = args.core_period * 1e-9
     return {
         "search": [("search", (FILL_SAMPLES + FRAMES * FRAME_SAMPLES) / SAMPLE_RATE), ("scan", args.scan_cycles * cycle)],
         "capture": [("capture", CAPTURE_SAMPLES / SAMPLE_RATE), ("dft", args.dft_cycles * cycle)],
@@ -424,6 +424,7 @@ def main():
     total = commands.add_parser("summary")
     total.add_argument("--dir", required=True)
     total.add_argument("--netlist", default="")
+    total.add_argument("--core-period", type=float, default=CORE_PERIOD_NS, help="core_clk period in ns")
     total.add_argument("--scan-cycles", type=int, default=SCAN_CYCLES)
     total.add_argument("--dft-cycles", type=int, default=DFT_CYCLES)
     total.add_argument("--sweep-cycles", type=int, default=SWEEP_CYCLES)
