@@ -472,3 +472,90 @@ the release as built.
        release's placed and final layouts, and
        ``make check-floorplan-v3-faults``, which requires the check to fail
        with one channel cluster removed and with a cell in the blocked rows
+
+Release 4.0 review
+------------------
+
+The release 4.0 plan (a 130 MHz grade of release 3.0 on the next base-layer
+revision) was reviewed against the requirements and the specification. Three
+serious and three minor faults were found, and each is fixed in the
+specification (section Release 4.0). The covers are those of the release as
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - The power goal leaves about 2.3 mW over release 3.0's 36.16 mW scaled
+       to 130 MHz (40.88 mW). A register clocked in every sweep cycle costs
+       about 6.9 uW with its leaf buffers, so a 56-bit or 112-bit stage in
+       each of the five lanes takes 1.9 to 3.9 mW before its data activity
+       and the tighter repair.
+     - serious
+     - The specification derives release 4.0's power class by class and
+       change by change from the measured paths before any RTL change. Built
+       for 7.692 ns, no class misses, so no register stage is taken, in the
+       lanes or in the DFT.
+     - sign-off's ``power`` and ``goals`` on release 4.0, and the power by
+       class in the release record
+   * - R4-2
+     - Carried unchanged, release 3.0's own checks bring back the 99% spare
+       reach bar, which no 130 MHz layout can meet: a lane path's detour
+       margin of +0.075 ns at 8.695 ns is about -0.93 ns at 7.692 ns.
+     - serious
+     - Each own check takes its bars per release. Release 4.0's spare reach
+       and energy are reports with no bar, and the release document states
+       what detour slack the spares keep. Release 3.0 keeps its bars.
+     - ``make v4-spare-reach`` and the energy report of release 4.0 beside
+       release 3.0's figures, and ``make signoff``, which applies release
+       3.0's bars to release 3.0
+   * - R4-3
+     - A buffer at every port pin cannot keep the abstract's antenna figures
+       or the Liberty arcs fixed: the Metal5 wire from each ``fe_`` pin to its
+       first cell, about 865 um, is routed anew in each revision, core_clk's
+       root buffer stands about 750 um from its pin, and every arc counts the
+       insertion delay.
+     - serious
+     - No port buffer is added. The abstract keeps release 2.0's geometry,
+       and the integration notes list the antenna figures and the arcs that
+       moved by more than 10 ps from release 3.0's.
+     - ``make v4-views`` (geometry equal to release 2.0's), ``make
+       check-v4-views``, ``make v4-abstract-report`` and ``make v4-arcs``,
+       and the integration notes' tables
+   * - R4-4
+     - The ``dm_`` output budget was estimated with the insertion delay in
+       it. Sign-off counts port budgets from the mean clock arrival, so the
+       insertion cancels, and what the ports need is a small spread of the
+       port registers about that mean.
+     - minor
+     - The budget is clock to output, wire and spread. The port registers
+       take no useful skew and stay within 500 ps of the mean clock arrival.
+     - sign-off's ``slack`` and ``clocks`` on release 4.0
+   * - R4-5
+     - The bin update's +2.481 ns at 8.695 ns came from a layout without
+       the power levers. The released layout gives +1.953 ns, about +0.95 ns
+       at 7.692 ns.
+     - minor
+     - The specification takes the measured figure (+0.28 ns after the
+       tree at 130 MHz).
+     - sign-off's ``slack`` on release 4.0 and the path table of the release
+       record
+   * - R4-6
+     - The macro read budget left out the capture register's setup. With
+       6.31 to 6.73 ns of read data at slow, 5% OCV and 0.22 to 0.34 ns of
+       setup, the read keeps +0.04 to +0.48 ns only while the macro clock
+       slew stays at 0.2 ns or less and each read pin carries about 0.01 pF.
+     - minor
+     - Those limits stand as rules in the specification. A later capture
+       clock on a bank's read registers, paid from the bin update's slack,
+       is allowed as one named useful-skew group, and is taken only if the
+       routed reads miss.
+     - sign-off's ``slack`` on every macro read path of release 4.0, listed
+       in the release record with the macro clock slew and the read pins'
+       load
