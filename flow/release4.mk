@@ -29,7 +29,8 @@ $(eval $(call v4_stage,global_place,global_place.tcl,scan_stitch,$(V4_SDC_INPUTS
 $(eval $(call v4_stage,spares,spares_v3.tcl,global_place,flow/slice_slots.tcl,$(SPARES_V3_SETTINGS)))
 $(eval $(call v4_stage,detail_place,detail_place.tcl,spares,$(V4_SDC_INPUTS) flow/slice_slots.tcl,$(DETAIL_PLACE_SETTINGS)))
 $(eval $(call v4_stage,cts,cts_v3.tcl,detail_place,$(V4_CORNER_INPUTS) flow/slice_slots.tcl,$(CTS_V3_SETTINGS)))
-$(eval $(call v4_stage,clock_root,clock_root.tcl,cts,$(V4_CORNER_INPUTS),$(TIMING_SETTINGS) CLOCK_PORTS CLOCK_ROOT_CELL))
+$(eval $(call v4_stage,macro_clock_pins,macro_clock_pins.tcl,cts,,))
+$(eval $(call v4_stage,clock_root,clock_root.tcl,macro_clock_pins,$(V4_CORNER_INPUTS),$(TIMING_SETTINGS) CLOCK_PORTS CLOCK_ROOT_CELL))
 $(eval $(call v4_stage,global_route,global_route_v3.tcl,clock_root,$(V4_CORNER_INPUTS),$(GLOBAL_ROUTE_V3_SETTINGS)))
 $(eval $(call v4_stage,detail_route,detail_route_v3.tcl,global_route,$(V4_CORNER_INPUTS) $(V4_DIR)/global_route.guide,$(TIMING_SETTINGS) $(ROUTE_SETTINGS) VIA_RESISTANCE V3_EXTRA_SDC $(KEEPOUT_SETTINGS)))
 $(eval $(call v4_stage,eco,eco_v3.tcl,detail_route,$(V4_CORNER_INPUTS),$(TIMING_SETTINGS) $(ROUTE_SETTINGS) VIA_RESISTANCE V3_EXTRA_SDC))
@@ -213,3 +214,13 @@ bist-status-v4: $(V4_SRC)/sources.stamp $(V4_SYNTH_NETLIST) $(V4_DIR)/final.stam
 # Four-state check of the control outputs on release 4.0's RTL
 v4-xcheck: $(V4_SRC)/sources.stamp
 	XCHECK_RTL=$(CURDIR)/$(V4_SRC)/rtl XCHECK_WORK=$(CURDIR)/$(V4_DIR)/xcheck scripts/xcheck.sh
+
+# Macro reads of the final layout at the slow corner: each read port's clock slew, the load on its read pins and its
+# worst read path's slack
+.PHONY: v4-macro-reads
+v4-macro-reads: $(V4_DIR)/final_timing.stamp
+	$(V4_ENV) STAGE_DIR=$(V4_DIR) STAGE_INPUT_ODB=$(V4_DIR)/final.odb LIB_CORNERS=slow \
+	  MACRO_READ_REPORT=$(V4_DIR)/macro_reads.txt \
+	  $(call pnr_stage,scripts/macro_reads.tcl,$(V4_DIR)/macro_reads.log) > /dev/null
+	cat $(V4_DIR)/macro_reads.txt
+	tail -1 $(V4_DIR)/macro_reads.log
