@@ -224,3 +224,15 @@ v4-macro-reads: $(V4_DIR)/final_timing.stamp
 	  $(call pnr_stage,scripts/macro_reads.tcl,$(V4_DIR)/macro_reads.log) > /dev/null
 	cat $(V4_DIR)/macro_reads.txt
 	tail -1 $(V4_DIR)/macro_reads.log
+
+# Resolution time of every synchronizer's first stage at the slow corner, and its MTBF under an assumed time
+# constant and window (the kit gives no metastability data)
+SYNC_TAU_NS ?= 0.1
+SYNC_WINDOW_NS ?= 0.1
+.PHONY: v4-sync-mtbf
+v4-sync-mtbf: $(V4_DIR)/final_timing.stamp
+	$(V4_ENV) STAGE_DIR=$(V4_DIR) STAGE_INPUT_ODB=$(V4_DIR)/final.odb LIB_CORNERS=slow SYNC_TAU_NS=$(SYNC_TAU_NS) \
+	  SYNC_WINDOW_NS=$(SYNC_WINDOW_NS) SYNC_REPORT=$(V4_DIR)/sync_mtbf.txt \
+	  $(call pnr_stage,scripts/sync_mtbf.tcl,$(V4_DIR)/sync_mtbf.log) > /dev/null
+	cat $(V4_DIR)/sync_mtbf.txt
+	tail -1 $(V4_DIR)/sync_mtbf.log
