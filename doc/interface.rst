@@ -22,7 +22,7 @@ Ports
      - 1
      - 
      - south
-     - core clock, 115 MHz
+     - core clock, 115 MHz (130 MHz in release 4.0)
    * - core_rst_n
      - in
      - 1
@@ -380,23 +380,33 @@ have the bits.
      - releases 1.0, 1.1 and 2.0
      - release 2.1
      - release 3.0
+     - release 4.0
    * - ID[15:8]
      - 0x00
      - 0x01
      - 0x02
+     - 0x03
    * - STATUS[8] bist_done
      - reads 0
      - ``bist_done``, synchronized into hclk
+     - as release 2.1
      - as release 2.1
    * - STATUS[9] bist_fail
      - reads 0
      - ``bist_fail``, valid while STATUS[8] reads 1, reads 0 while STATUS[8]
        reads 0
      - as release 2.1
+     - as release 2.1
 
 Release 3.0 behaves as release 2.1 at every port and register. It draws
 less power, and every configuration and result register keeps its value
 through a BIST, as in earlier releases.
+
+Release 4.0 behaves as release 3.0 at every port and register, cycle for
+cycle, with core_clk at up to 130 MHz (7.692 ns). The pass-through latency
+stays 5 cycles, and the NSSS result still comes 333,477 cycles after the
+start, which is 2.57 ms at 130 MHz. hclk and every port budget keep their
+figures in ns.
 
 Read ID[15:8] before you trust STATUS[9:8]. A revision of 0x00 means that
 the bits are not implemented and read 0. On such a part a reading of 00
