@@ -404,9 +404,10 @@ through a BIST, as in earlier releases.
 
 Release 4.0 behaves as release 3.0 at every port and register, cycle for
 cycle, with core_clk at up to 130 MHz (7.692 ns). The pass-through latency
-stays 5 cycles, and the NSSS result still comes 333,477 cycles after the
-start, which is 2.57 ms at 130 MHz. hclk and every port budget keep their
-figures in ns.
+stays 5 cycles, and the core takes the same cycles as release 3.0. The
+NSSS interrupt, which is raised on hclk, comes 333,479 core cycles after the
+watched sample in the bench, against 333,477 at 115 MHz, which is 2.57 ms at
+130 MHz. hclk and every port budget keep their figures in ns.
 
 Read ID[15:8] before you trust STATUS[9:8]. A revision of 0x00 means that
 the bits are not implemented and read 0. On such a part a reading of 00

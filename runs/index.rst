@@ -343,3 +343,22 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 after routing
      - 0 (sign-off DRC)
      - 901,570 (releases 2.0 and 2.1), 889,586 (release 3.0) (sign-off)
+   * - :doc:`2026-12-27-release-4.0-measure`
+     - 046edf2
+     - release 3.0's sources synthesized for 7.692 ns, placed and through the clock tree; endpoints grouped by class
+     - +0.039 (clock tree, global-route parasitics); -0.003 at global placement (a reset buffer string)
+     - 0 after the tree
+     - +0.100 (fast, placement parasitics)
+     - 2 gcells, 1 and 2 tracks (first global route)
+     - not run
+     - 726,071 (synthesis)
+   * - :doc:`2026-12-27-release-4.0-layout`
+     - 237350e, then 518863a
+     - GDS: strap rows and Metal2 cut 0.45 (no overflow); macro BIST clock pins on the functional leaf (read clock slew 0.218 to 0.074 ns)
+     - +0.147, then +0.206 (flow's final, open extraction)
+     - 0
+     - +0.089, then +0.088 (fast)
+     - 0 at global route
+     - 0 (router)
+     - 
+
