@@ -69,3 +69,17 @@ baltrum_acq_v3,setup_slack_ns,0.448174
 baltrum_acq_v3,synth_cells,53280
 baltrum_acq_v3,timed_endpoints,58733
 baltrum_acq_v3,wire_length_um,3.31679e+06
+baltrum_acq_v4,bench_nsss_latency_cycles,333479
+baltrum_acq_v4,cell_area_um2,892048
+baltrum_acq_v4,core_area_um2,3.44502e+06
+baltrum_acq_v4,die_area_um2,3.61241e+06
+baltrum_acq_v4,excepted_endpoints,15642
+baltrum_acq_v4,exceptions,28
+baltrum_acq_v4,hold_slack_ns,0.088102
+baltrum_acq_v4,max_delays_ns,98.9415
+baltrum_acq_v4,period_ns,7.692
+baltrum_acq_v4,power_mw,41.0853
+baltrum_acq_v4,setup_slack_ns,0.206489
+baltrum_acq_v4,synth_cells,53656
+baltrum_acq_v4,timed_endpoints,58741
+baltrum_acq_v4,wire_length_um,3.32608e+06
