@@ -210,6 +210,135 @@ are seen, on Activ, GatPoly, Metal1 to Metal5 and the top metals, and check
 density there. The block's sign-off ran without fill, so its timing views
 hold no fill coupling.
 
+Release 4.0
+-----------
+
+Release 4.0 is a new layout of release 3.0's function with core_clk at
+130 MHz (7.692 ns), for the next base-layer revision (release 4.0
+document). Its pins, pin order, outline, macro placement, supply straps and
+modes are release 2.0's, hclk stays at 20.833 ns, every port budget keeps its
+figure in ns, and ID[15:8] reads 0x03. Figures here come from the sign-off of commit 518863a's layout (run 2026-12-27-release-4.0).
+
+Take the views from ``make v4-views`` (``build/v4/views/``) as a set. The
+abstract's outline, pins, layers and obstructions are release 2.0's, so your
+floorplan and routing stay, but run your antenna check on release 4.0's
+abstract: the antenna figures of 66 pins differ from release
+3.0's, and the table with the cells on each port net follows this section.
+The scan chain list, the GDS, the netlists, the Liberty views, the
+parasitics and the constraint views are new.
+
+Run core_clk at up to 130 MHz. The pass-through latency is 5 cycles, as in
+every release, and the NSSS interrupt comes 333,479 core cycles after the
+watched sample (2.57 ms at 130 MHz, against 333,477 cycles and 2.90 ms at
+115 MHz, since the interrupt crosses into hclk). The ports keep their
+budgets in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - least slack inside (slow)
+   * - ``fe_*`` inputs
+     - 3.9 ns before the core_clk edge
+     - +0.878 ns (``fe_valid`` into the front end's clock gate)
+   * - ``dm_*`` outputs
+     - 3.5 ns after the core_clk edge
+     - +2.178 ns
+   * - AHB inputs, ``hresetn``
+     - 11.4 ns (hclk)
+     - +5.225 ns
+   * - AHB outputs, ``irq``
+     - 10.4 ns (hclk)
+     - +4.954 ns
+   * - ``test_mode``, ``bist_mode``, ``bist_done``, ``bist_fail``
+     - 4.3475 ns (core_clk)
+     - held by case analysis in func; ``bist_done`` and ``bist_fail`` +1.431 ns in bist
+   * - ``scan_en``, core chains (func and bist)
+     - 2.17375 ns (core_clk)
+     - +3.667 ns in, +3.364 ns out
+
+Power on sign-off's workload run at typical and 130 MHz is 41.09 mW
+(release 3.0: 36.16 mW at 115 MHz). A reference acquisition takes
+405.07 uJ (release 3.0: 429.12 uJ), and the block draws 0.98 mW
+between acquisitions with its clocks running at 130 MHz.
+
+The clock trees are new. Balance your tree to these, from sign-off's timer
+in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean register arrival, release 4.0 (ns)
+     - release 3.0 (ns)
+   * - core_clk
+     - slow, 1.08 V, 125 C
+     - 2.088
+     - 2.323
+   * - core_clk
+     - typical, 1.20 V, 25 C
+     - 1.307
+     - 1.449
+   * - core_clk
+     - fast, 1.32 V, -40 C
+     - 0.862
+     - 0.952
+   * - hclk
+     - slow
+     - 0.918
+     - 1.058
+   * - hclk
+     - typical
+     - 0.580
+     - 0.681
+   * - hclk
+     - fast
+     - 0.384
+     - 0.464
+
+Each synchronizer's first stage has at least 6.44 ns to resolve at
+the slow corner into core_clk (130 MHz) and 19.41 ns into hclk
+(``make v4-sync-mtbf``). The kit gives no metastability data, so the MTBF
+below takes a time constant of 100 ps and a window of 100 ps, both larger
+than a flop of this library should show, and data that change at half the
+source clock's rate. Even so the least MTBF is 9.5e14 years, for the
+core reset's synchronizer, and every other is longer:
+
+.. code-block:: text
+
+   first stage                              clock      slack ns  data MHz   MTBF years
+   u_core_reset.stage1$_DFF_PN0_            core_clk      6.441      24.0     9.52e+14
+   u_host_reset.stage1$_DFF_PN0_            core_clk      6.738      24.0     1.87e+16
+   u_regs.u_sync_bist_done.stage1$_DFF_PN0_ hclk         19.536      65.0     7.08e+71
+   u_regs.u_sync_bist_fail.stage1$_DFF_PN0_ hclk         19.484      65.0     4.23e+71
+   u_regs.u_sync_core.stage1[0]$_DFF_PP0_   core_clk      6.728      24.0     1.68e+16
+   u_regs.u_sync_core.stage1[1]$_DFF_PP0_   core_clk      6.717      24.0     1.51e+16
+   u_regs.u_sync_status.stage1[0]$_DFF_PN0_ hclk         19.522      65.0     6.17e+71
+   u_regs.u_sync_status.stage1[1]$_DFF_PN0_ hclk         19.523      65.0     6.23e+71
+   u_regs.u_sync_status.stage1[2]$_DFF_PN0_ hclk         19.410      65.0        2e+71
+   u_regs.u_sync_status.stage1[3]$_DFF_PN0_ hclk         19.453      65.0      3.1e+71
+   u_regs.u_sync_status.stage1[4]$_DFF_PN0_ hclk         19.502      65.0     5.03e+71
+   u_regs.u_sync_toggle.stage1[0]$_DFF_PN0_ hclk         19.437      65.0     2.63e+71
+   u_regs.u_sync_toggle.stage1[1]$_DFF_PN0_ hclk         19.458      65.0     3.24e+71
+
+These are the Liberty arcs that moved from release 3.0's views by more than
+10 ps (largest change at any point of the table that both views share). Nearly
+every arc moved, since the block was placed and routed afresh and core_clk's
+period changed. Every budget of the specification holds, which sign-off
+checks on the block.
+
+.. include:: liberty_arcs_v4.rst
+
+The abstract's antenna figures that differ from release 3.0's, written by
+``make v4-abstract-report`` from both releases' abstracts and final DEFs:
+
+.. include:: abstract_antenna_v4.rst
+
+The block's GDS carries no fill, as in every release, and density is not
+checked on the block. Fill the merged GDS and check density at the top.
+
 Pins
 ----
 
