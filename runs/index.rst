@@ -361,4 +361,30 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 0 at global route
      - 0 (router)
      - 
-
+   * - :doc:`2026-12-27-release-4.0` (pass)
+     - e2c3b99
+     - clean-checkout ``signoff run signoff/baltrum_acq_v4.toml --record``: SIGNOFF PASS; 41.09 mW, 405.07 uJ
+     - +0.206 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 892,048 (sign-off)
+   * - :doc:`2026-12-27-release-4.0` (pass)
+     - f18497b
+     - clean-checkout ``signoff run signoff/baltrum_acq_v4.toml --release``: SIGNOFF PASS, release true
+     - +0.206 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 892,048 (sign-off)
+   * - :doc:`2026-12-27-release-4.0` (open)
+     - c84e41a
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--record``: six final DEFs rebuilt and own checks passed; sign-off phase stopped (out of memory, then time)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -2,49 +2,50 @@
 
 baltrum-acq is the NB-IoT cell-acquisition correlator of a low-power modem,
 hardened as one flat block (`baltrum_acq`) on IHP SG13G2 with eight SRAM
-macros at 115 MHz. It derotates the front end's samples by the programmed
-carrier offset and passes them to the demodulator with a constant latency of
-5 cycles, searches the NPSS over up to 256 frames into 2,400 timing bins,
+macros. It derotates the front end's samples by the programmed carrier
+offset and passes them to the demodulator with a constant latency of 5
+cycles, searches the NPSS over up to 256 frames into 2,400 timing bins,
 captures the NSSS at two timing candidates and scores all 2,016 cell and
 frame-phase hypotheses at six timing combinations in five parallel lanes. An
 AHB-Lite register block reports the best two timing bins and the best four
-hypotheses, with an interrupt.
+hypotheses, with an interrupt. Releases 1.0 to 3.0 run at 115 MHz, release
+4.0 at 130 MHz.
 
-<img src="runs/2026-12-26-release-3.0-layout.png" width="440" alt="routed layout of release 3.0">
+<img src="runs/2026-12-27-release-4.0-layout.png" width="440" alt="routed layout of release 4.0">
 
-Release 3.0's routed block (commit 17d2d0d), bank column on the west edge.
+Release 4.0's routed block (commit 518863a), bank column on the west edge.
 
 ## Targets and results
 
-The current release is 3.0, the power respin of release 2.1's function on
-new base layers ([release 3.0](doc/release_3.0.rst)). The figures come from
-the recorded sign-off of a clean clone of commit 17d2d0d
-([release 3.0 record](runs/2026-12-26-release-3.0.rst)), and the energy from
-the phase power runs on the same layout with sign-off's parasitics.
+The current release is 4.0, the 130 MHz grade of release 3.0 on new base
+layers ([release 4.0](doc/release_4.0.rst)). The figures come from
+the recorded sign-off of a clean clone of commit e2c3b99 (rows in f18497b), and the energy from the phase power runs on the same layout with sign-off's parasitics ([release 4.0 record](runs/2026-12-27-release-4.0.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power | at most 38.8 mW on the workload run at typical (release 2.0: 43.21 mW) | 36.16 mW (-16.3%) | sign-off `power`, `goals` |
-| energy of a reference acquisition | at least 10% below release 2.0's 898.75 uJ | 429.12 uJ (-52.3%) | `make energy` |
-| clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast; setup at least +0.40 ns | setup +0.448 ns, hold +0.116 ns; 63 of 63 slack items pass | sign-off `slack`, `goals` |
-| function | release 2.1's, ID revision 0x02, every register kept through a BIST | 16 of 16 bench items, `bist_retain` among them; 24 of 24 in gatesim; `bist_status` with the random first-stage model on RTL, synthesis and final netlist | sign-off `bench`, `gatesim`, `faults`; `make bist-status-v3` |
+| clock | 130 MHz (7.692 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast; hclk and port budgets as before | setup +0.206 ns, hold +0.088 ns; 63 of 63 slack items pass | sign-off `slack` |
+| power | at most 43.2 mW on the workload run at typical, at 130 MHz | 41.09 mW (release 3.0: 36.16 mW at 115 MHz) | sign-off `power`, `goals` |
+| energy of a reference acquisition | report | 405.07 uJ (release 3.0: 429.12 uJ at 115 MHz) | `make energy-v4` |
+| function | release 3.0's, ID revision 0x03, pass-through 5 cycles | 16 of 16 bench items at 7.692 ns, `bist_retain` among them; 24 of 24 in gatesim; `bist_status` on RTL, synthesis and final netlist | sign-off `bench`, `gatesim`, `faults`; `make bist-status-v4` |
 | equivalence | final netlist equal to the synthesis and the patched RTL | both pass | sign-off `equiv`, `rtl` |
-| NSSS latency | at most 345,000 cycles | 333,477 cycles | sign-off goal |
+| NSSS latency | at most 345,000 cycles | 333,479 cycles to `irq` (2.57 ms; release 3.0: 333,477, the crossing into hclk takes 2 more core cycles) | sign-off goal |
 | outline, pins | release 2.0's | 2383.20 x 1515.78 um; 165 pins from the pin plan | sign-off `goals`, floorplan check |
-| size | at most 66,000 cells | 53,280 by synthesis; 61,935 placed with 559 spares | sign-off `size` |
-| spare reach | at least 99% of functional core_clk endpoints reach all nine spare types | 99.97% (release 2.0: 95.91%); every spare pin reachable | `make v3-spare-reach`, `make v3-spare-report` |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 in control logic | 98.9% and 97.8%; 27 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
-| crossings, four-state | every crossing listed; no unknown control output | 14 of 14; pass | sign-off `crossings`; `make v3-xcheck` |
-| clocks | slew 150 ps at typical; port skew | 90.5 ps; core_clk 0.194 ns, hclk 0.041 ns at slow | sign-off `clocks` |
+| size | at most 66,000 cells | 53,656 by synthesis; 62,255 placed with 559 spares | sign-off `size` |
+| macro reads | read clock slew at most 0.2 ns, about 0.01 pF a read pin | +0.279 ns at worst; slew 0.074 ns at worst; 0.004 to 0.012 pF | `make v4-macro-reads`, sign-off `slack` |
+| spare reach | report | 97.92% (release 3.0: 99.97% at 115 MHz); every spare pin reachable | `make v4-spare-reach`, `make v4-spare-report` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 in control logic | 98.9% and 97.8%; 28 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
+| crossings, four-state | every crossing listed; no unknown control output | 14 of 14; pass | sign-off `crossings`; `make v4-xcheck` |
+| clocks | slew 150 ps at typical; port registers near the mean | 91.5 ps; port registers within 0.183 ns of the mean | sign-off `clocks` |
 | routing, DRC, LVS, IR | clean; Metal1 to Metal5; 3% per rail | pass; TopMetal2 empty; 0.094% | sign-off, `make check-tm2` |
-| slices, scan | 828 registers within 5 um; every chain shifts | 828 at 0.00 um; 9 chains shift; 3 planted capture faults seen | `make v3-layout-checks` |
-| hand-off views | abstract equal to release 2.0's; Liberty agrees with the block | geometry equal, antenna figures of 78 pins differ (open); 28 of 28 within 10 ps | `make v3-views`, `make check-v3-views` |
-| CI | about 20 minutes | 26 steps in 11.3 minutes on a clean clone of 1ad4ed4 with an empty HOME | `.ci/run` |
+| slices, scan | 828 registers within 5 um; every chain shifts | 828 at 0.00 um; 9 chains shift; 3 planted capture faults seen | `make v4-layout-checks` |
+| hand-off views | abstract with release 2.0's geometry; Liberty agrees with the block | geometry equal; 28 of 28 within 10 ps | `make v4-views`, `make check-v4-views` |
+| CI | about 20 minutes | 32 steps in 18.2 minutes on a clean clone of a517ac5 with an empty HOME, beside a release run (15.2 minutes alone on 33cb6a1) | `.ci/run` |
 
 ## Releases
 
-Every release is built from this checkout. Take release 3.0 for the next
-base-layer revision, release 2.1 where release 2.0's base layers are made.
+Every release is built from this checkout. Take release 4.0 for a top that
+runs core_clk at 130 MHz, release 3.0 at 115 MHz on the same base-layer
+revision, and release 2.1 where release 2.0's base layers are made.
 
 | release | for | commit | state | record | views a top takes |
 |---|---|---|---|---|---|
@@ -52,22 +53,26 @@ base-layer revision, release 2.1 where release 2.0's base layers are made.
 | [1.1](doc/release_1.1.rst) | release 1.0 with ECO 1, for a top that holds release 1.0's abstract | acd14bb (recorded run 383ab41) | signed off | [release 1.1](runs/2026-12-26-release-1.1.rst) | `make eco-views` (`build/eco/views/`) |
 | [2.0](doc/release_2.0.rst) | a new top of the next base-layer tape-out | 5c456d0 (recorded run ca465c2) | signed off | [release 2.0](runs/2026-12-26-release-2.0.rst) | `make v2-views` (`build/v2/views/`), as a whole |
 | [2.1](doc/release_2.1.rst) | release 2.0 with ECO 2 in metal only, for parts whose base layers are made | 4b7658d (recorded run bc3f5e0) | signed off | [release 2.1](runs/2026-12-26-release-2.1.rst) | `make eco2-views` (`build/eco2/views/`), abstract as release 2.0's |
-| [3.0](doc/release_3.0.rst) | release 2.1's function at 16% less power on new base layers | 1b0f14c (recorded run 17d2d0d) | signed off, current | [release 3.0](runs/2026-12-26-release-3.0.rst) | `make v3-views` (`build/v3/views/`), as a whole |
+| [3.0](doc/release_3.0.rst) | release 2.1's function at 16% less power on new base layers | 1b0f14c (recorded run 17d2d0d) | signed off | [release 3.0](runs/2026-12-26-release-3.0.rst) | `make v3-views` (`build/v3/views/`), as a whole |
+| [4.0](doc/release_4.0.rst) | release 3.0 at 130 MHz on new base layers | f18497b (recorded run e2c3b99) | signed off, current | [release 4.0](runs/2026-12-27-release-4.0.rst) | `make v4-views` (`build/v4/views/`), as a whole |
 
 ## What is closed and what is open
 
 The specification, interface, review table, reference model and vectors are
-closed. The RTL is frozen at LANES 5, with ECO 1's and ECO 2's changes and
-release 3.0's power levers as patches, and the testbench's twelve runs carry
-`bist_status` (release 2.1) and `bist_retain` (release 3.0). All five
-layouts, their views and the project's own checks on them are done (scan,
-four-state, slice, clock, exception, TopMetal2, view, constraint and
-floorplan checks, with each release's pin and spare rules), and release
-3.0's energy check passes. The recorded `make signoff` of a clean clone of
-0ab2ad3 rebuilt all five final DEFs and ended with SIGNOFF PASS at all five
-configurations and the energy check passed
-([release 3.0 record](runs/2026-12-26-release-3.0.rst)).
-`signoff/` has no pending list.
+closed. The RTL is frozen at LANES 5, with ECO 1's and ECO 2's changes,
+release 3.0's power levers and release 4.0's revision as patches, and the
+testbench carries `bist_status`, `bist_retain` and release 4.0's longer
+ABORT check. All six layouts, their views and the project's own checks on
+them are done, each with its release's bars. Release 4.0 is signed off: the
+recorded run on a clean clone of e2c3b99 ended with SIGNOFF PASS, and the
+release run on a fresh clone of f18497b ended with SIGNOFF PASS, release
+true. The recorded `make signoff` of all six releases on a clean clone of
+c84e41a rebuilt all six final DEFs and passed every own check on them, but
+its sign-off phase did not complete: the machine ran out of memory with a
+release run and CI beside it, the kernel stopped release 3.0's sign-off, and
+the run was then stopped for time. This item is open
+([release 4.0 record](runs/2026-12-27-release-4.0.rst)). Releases 1.0 to 3.0
+keep their earlier recorded sign-offs. `signoff/` has no pending list.
 
 These points are open and not covered by a sign-off check. The release
 documents give the detail (sections Open points).
@@ -76,36 +81,24 @@ documents give the detail (sections Open points).
   The capture simulation runs eight random loads, and planted faults show
   only that the bin adder's observation registers and a lane's clock-gate
   enable are seen.
-- Five mutants survive in every release (3 or 4 of 30, and 1 or 2 of 20 in
-  control logic), and the bench may not look inside the design. In
-  releases 1.0 to 2.1 they are the five that release 1.0's sign-off record
-  traces to no effect at a port. Release 3.0 keeps four of them and adds
-  one that only saves a clock pulse ([release 3.0](doc/release_3.0.rst)).
-- Release 3.0's abstract has release 2.0's geometry, but the antenna
-  figures of 78 of its 167 pins differ, 59 of them worse for a top, so it
-  is not the same file (`make check-v3-abstract` fails; pins listed by
-  `make v3-abstract-report`). `bist_mode`'s loads (netlist) and `core_clk`'s
-  root buffer (clock tree lever) keep two of them apart. The lane-input lever could not be laid
-  out alone, and the spare reach and pin checks have the gaps that the
-  release document lists ([release 3.0](doc/release_3.0.rst)).
-- The Liberty views give hclk's least period up to 8.5 ps (releases 1.0 and
-  1.1) and 7.8 ps (releases 2.0 and 2.1) longer than the block's own timing,
-  on the safe side of the view check's 10 ps. Release 2.0 needed a root
-  buffer on each clock pin for that (see the spares record).
+- Five mutants survive in every release, and the bench may not look inside
+  the design. Releases 1.0 to 2.1 have release 1.0's five, traced to no
+  effect at a port. Release 3.0 adds one that only saves a clock pulse, and
+  release 4.0's draw keeps four of release 3.0's and adds one in u_npss's return to idle after an ABORT, which no port shows.
+- The abstracts of releases 3.0 and 4.0 have release 2.0's geometry but not
+  its antenna figures (66 pins differ from release 3.0's in
+  release 4.0), so a top runs its antenna check on the release it takes.
+- Release 4.0's spare reach is a report with no bar (97.92%), and the
+  synchronizers' MTBF rests on an assumed time constant, since the kit gives
+  no metastability data ([release 4.0](doc/release_4.0.rst)).
 - The release runs skip the kit's extra DRC rules for a block of this size.
   They passed in the recorded runs. No GDS carries fill, and density is
   not checked on the block: fill and density are left to the top.
 - Release 1.0 parts must be reset after a BIST ([release 1.0](doc/release_1.0.rst)).
-  In release 1.1 the memories' BIST enable follows the register while the
-  chains shift, and ECO 1's own checks have four gaps ([release 1.1](doc/release_1.1.rst)).
-- Release 2.0 lost 0.32 ns on one bin path, 95.91% of its core_clk
-  endpoints have every spare type within reach ([spare reach record](runs/2026-12-26-spare-reach.rst)),
-  and its pin table traces port registers through six levels of logic only.
-- ECO 2's script proves only the changed ports and new registers exactly,
-  five covered spares are left out by a list, the read data arcs move by up
-  to +0.863 ns, the random first-stage model runs only in the project's own
-  simulations, and the failing BIST comes from the bench's memory model.
-  `reset_both` judges a bench variable ([release 2.1](doc/release_2.1.rst)).
+  ECO 1's and ECO 2's own checks have the gaps that their documents list
+  ([release 1.1](doc/release_1.1.rst), [release 2.1](doc/release_2.1.rst)).
+- Release 2.0 lost 0.32 ns on one bin path, and 95.91% of its core_clk
+  endpoints have every spare type within reach ([spare reach record](runs/2026-12-26-spare-reach.rst)).
 
 ## Building and testing
 
@@ -118,22 +111,20 @@ and an early sign-off run. `.ci/run` installs pytest and numpy and calls it.
 
 | targets | what they do |
 |---|---|
-| `make synth`, `make place`, `make route`, `make views`, `make check-views` | release 1.0 from synthesis to the GDS, its views and their check |
-| `make layout-checks`, `make clock-report`, `make exception-report`, `make scan-capture`, `make scan-capture-faults` | the project's own checks of a finished layout (`LAYOUT_DIR`, default `build/pnr`) |
-| `make eco`, `make eco-views`, `make check-eco-views`, `make scan-capture-eco` | release 1.1 in `build/eco/`, its views and checks |
-| `make v2-place`, `make v2-route`, `make v2-views`, `make check-v2-views`, `make v2-layout-checks` | release 2.0 in `build/v2/`, its views and its own checks |
-| `make ci-flow-v2`, `make check-pin-swap-v2`, `make equivalence-placed-v2`, `make port-nets`, `make pin-table`, `make spare-report`, `make spare-power`, `make doc-tables`, `make spare-reach` | release 2.0's CI checks, pin and spare reports |
-| `make eco2`, `make eco2-views`, `make check-eco2-views`, `make eco2-arcs`, `make eco2-layout-checks`, `make bist-status-demo`, `make eco2-wires` | release 2.1 in `build/eco2/`, its views, checks, `bist_status` runs and wire delays |
-| `make v3-sources`, `make v3-route`, `make v3-views`, `make check-v3-views`, `make v3-arcs`, `make v3-layout-checks`, `make v3-xcheck`, `make bist-status-v3`, `make v3-spare-reach`, `make v3-abstract-report` | release 3.0 in `build/v3/`, its views and its own checks |
-| `make phase-power`, `make energy` | the phase power runs of a layout ([power/README.rst](power/README.rst)), and the reference acquisition's energy of releases 2.0 and 3.0, which fails below a 10% saving |
-| `make signoff` | releases 1.0, 1.1, 2.0, 2.1 and 3.0 from the RTL, their views and the project's own checks of all five layouts, then `signoff run` on the five configurations, two side by side (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` or `--release` are passed on), with the phase power simulations beside them and the energy check after |
+| `make synth`, `make place`, `make route`, `make views`, `make check-views`, `make layout-checks` | release 1.0 from synthesis to the GDS, its views and its own checks |
+| `make eco`, `make eco-views`, `make check-eco-views`, `make scan-capture-eco` | release 1.1 in `build/eco/` |
+| `make v2-place`, `make v2-route`, `make v2-views`, `make check-v2-views`, `make v2-layout-checks`, `make spare-reach` | release 2.0 in `build/v2/` |
+| `make eco2`, `make eco2-views`, `make check-eco2-views`, `make eco2-arcs`, `make eco2-layout-checks`, `make bist-status-demo` | release 2.1 in `build/eco2/` |
+| `make v3-sources`, `make v3-route`, `make v3-views`, `make check-v3-views`, `make v3-arcs`, `make v3-layout-checks`, `make v3-xcheck`, `make bist-status-v3`, `make v3-spare-reach`, `make v3-abstract-report` | release 3.0 in `build/v3/` |
+| `make v4-sources`, `make v4-route`, `make v4-views`, `make check-v4-views`, `make v4-arcs`, `make v4-layout-checks`, `make v4-xcheck`, `make bist-status-v4`, `make v4-spare-reach`, `make v4-abstract-report`, `make v4-macro-reads`, `make v4-sync-mtbf`, `make v4-path-classes` | release 4.0 in `build/v4/`, its views, its own checks and reports |
+| `make phase-power`, `make energy`, `make energy-v4` | the phase power runs of a layout ([power/README.rst](power/README.rst)); release 3.0's energy check against release 2.0, and release 4.0's energy beside release 3.0's |
+| `make signoff` | all six releases from the RTL, their views and the project's own checks, then `signoff run` on the six configurations, two side by side (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` or `--release` are passed on), with the phase power simulations beside them and the energy check and report after |
 | `make check` | the landing checks |
 
 The release documents describe every target. `build/` may be a link to a
 folder under `/var/cache`. Every stage is redone when the content of its
 inputs changes. From the floorplan to the GDS each release's flow takes
-about 3 to 8 minutes at 4 threads and the ECO under a minute, and
-`make signoff` 208 minutes for five releases (0ab2ad3).
+about 3 to 8 minutes at 4 threads, and `make signoff` took 208 minutes for five releases (0ab2ad3). The six-release run did not complete (see below).
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
