@@ -18,8 +18,10 @@ Release 4.0's routed block (commit 518863a), bank column on the west edge.
 ## Targets and results
 
 The current release is 4.0, the 130 MHz grade of release 3.0 on new base
-layers ([release 4.0](doc/release_4.0.rst)). The figures come from
-the recorded sign-off of a clean clone of commit e2c3b99 (rows in f18497b), and the energy from the phase power runs on the same layout with sign-off's parasitics ([release 4.0 record](runs/2026-12-27-release-4.0.rst)).
+layers ([release 4.0](doc/release_4.0.rst)). The figures come from the
+recorded sign-off of a clean clone of commit e2c3b99 (rows in f18497b), and
+the energy from the phase power runs on the same layout with sign-off's
+parasitics ([release 4.0 record](runs/2026-12-27-release-4.0.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
