@@ -240,16 +240,16 @@ budgets in ns:
      - budget outside the block
      - least slack inside (slow)
    * - ``fe_*`` inputs
-     - 3.9 ns before the core_clk edge
+     - 3.9 ns of input delay (core_clk)
      - +0.878 ns (``fe_valid`` into the front end's clock gate)
    * - ``dm_*`` outputs
-     - 3.5 ns after the core_clk edge
+     - 3.5 ns of output delay (core_clk)
      - +2.178 ns
    * - AHB inputs, ``hresetn``
-     - 11.4 ns (hclk)
+     - 11.4 ns of input delay (hclk)
      - +5.225 ns
    * - AHB outputs, ``irq``
-     - 10.4 ns (hclk)
+     - 10.4 ns of output delay (hclk)
      - +4.954 ns
    * - ``test_mode``, ``bist_mode``, ``bist_done``, ``bist_fail``
      - 4.3475 ns (core_clk)
