@@ -70,7 +70,10 @@ sign-off after 22 passed checks. The run was then stopped for time with
 release 4.0 at 27 and release 2.0 at 21 passed checks, and releases 1.0, 1.1
 and 2.1 not started. In the same clone, ``make energy`` passed (release
 3.0's saving 52.25%, as recorded) and ``make energy-v4`` reported release
-4.0's acquisition. The six-release sign-off stays open.
+4.0's acquisition. Afterwards, alone in the same clone, ``signoff run --record`` of releases
+3.0 and 2.0 ended with ``SIGNOFF PASS`` (30 passed each), and
+``runs/signoff.csv`` came out unchanged. Releases 1.0, 1.1 and 2.1 were not
+signed off again. The six-release sign-off stays open.
 
 Targets and results
 -------------------

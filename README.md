@@ -72,7 +72,8 @@ true. The recorded `make signoff` of all six releases on a clean clone of
 c84e41a rebuilt all six final DEFs and passed every own check on them, but
 its sign-off phase did not complete: the machine ran out of memory with a
 release run and CI beside it, the kernel stopped release 3.0's sign-off, and
-the run was then stopped for time. This item is open
+the run was then stopped for time. Releases 3.0 and 2.0 were signed off
+again alone in that clone (SIGNOFF PASS, rows unchanged). This item is open
 ([release 4.0 record](runs/2026-12-27-release-4.0.rst)). Releases 1.0 to 3.0
 keep their earlier recorded sign-offs. `signoff/` has no pending list.
 
