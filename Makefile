@@ -368,20 +368,28 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 
 # Rebuild releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 from the RTL and sign them off
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The six configurations are signed off side
-# by side, SIGNOFF_JOBS at a time (a sign-off's DRC takes about 14 GB), each with its log in build/signoff_logs,
-# while the phase power simulations of releases 2.0, 3.0 and 4.0 run. The energy check of release 3.0 and the
-# energy report of release 4.0 then take sign-off's parasitics, and the target fails if any step fails.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command. Each configuration's sign-off is queued as soon
+# as its final layout exists (scripts/signoff_queue.sh) and runs beside the rest of the build, SIGNOFF_JOBS at a time,
+# with its log, times and peak memory in build/signoff_logs. SIGNOFF_JOBS comes from a measured run: release 4.0's
+# sign-off peaked at 15.7 GB, so two side by side take 31.4 GB and leave the build and the phase power simulations
+# 15 GB of a 47 GB machine, where three would take it all (release 4.0 record). After the checks the phase power simulations of releases 2.0, 3.0 and 4.0 run while
+# the queue drains. The energy check of release 3.0, the energy report of release 4.0 and its search and idle table
+# then take sign-off's parasitics, and the target fails if any step or any sign-off fails.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CONFIGS = $(DESIGN)_v4 $(DESIGN)_v3 $(DESIGN)_v2 $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
+export SIGNOFF_JOBS SIGNOFF_FLAGS
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_v2 $(DESIGN)_eco2 $(DESIGN)_v3 $(DESIGN)_v4
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) route
+	scripts/signoff_queue.sh start $(DESIGN)
 	$(MAKE) eco
+	scripts/signoff_queue.sh start $(DESIGN)_eco1
 	$(MAKE) v2-place
 	$(MAKE) v2-route
+	scripts/signoff_queue.sh start $(DESIGN)_v2
 	$(MAKE) eco2
+	scripts/signoff_queue.sh start $(DESIGN)_eco2
 	$(MAKE) views
 	$(MAKE) check-views
 	$(MAKE) eco-views
@@ -403,6 +411,7 @@ signoff:
 	XCHECK_RTL=$(CURDIR)/$(ECO2_DIR)/rtl XCHECK_WORK=$(CURDIR)/$(ECO2_DIR)/xcheck scripts/xcheck.sh
 	$(MAKE) bist-status-demo
 	$(MAKE) v3-route
+	scripts/signoff_queue.sh start $(DESIGN)_v3
 	$(MAKE) v3-views
 	$(MAKE) check-v3-views
 	$(MAKE) v3-arcs
@@ -411,6 +420,7 @@ signoff:
 	$(MAKE) bist-status-v3
 	$(MAKE) v3-spare-reach V3_REACH_RELEASES=3.0=$(V3_DIR)
 	$(MAKE) v4-route
+	scripts/signoff_queue.sh start $(DESIGN)_v4
 	$(MAKE) v4-views
 	$(MAKE) check-v4-views
 	$(MAKE) v4-abstract-report
@@ -424,12 +434,11 @@ signoff:
 	status=0; \
 	$(MAKE) energy-activity > build/signoff_logs/energy_activity.log 2>&1 & activity=$$!; \
 	$(MAKE) energy-activity-v4 > build/signoff_logs/energy_activity_v4.log 2>&1 & activity_v4=$$!; \
-	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
-	  sh -c 'signoff run signoff/CONFIG.toml $(SIGNOFF_FLAGS) > build/signoff_logs/CONFIG.log 2>&1' || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 build/signoff_logs/$$config.log)"; done; \
+	scripts/signoff_queue.sh wait $(SIGNOFF_CONFIGS) || status=1; \
 	wait $$activity || { echo "energy activity: FAIL, see build/signoff_logs/energy_activity.log"; status=1; }; \
 	wait $$activity_v4 || { echo "energy activity of release 4.0: FAIL, see build/signoff_logs/energy_activity_v4.log"; status=1; }; \
 	$(MAKE) spare-power || status=1; \
 	$(MAKE) energy || status=1; \
 	$(MAKE) energy-v4 || status=1; \
+	$(MAKE) power-compare-v4 || status=1; \
 	exit $$status
