@@ -80,6 +80,9 @@ include flow/v4_sources.mk
 include tools/v4.mk
 include flow/release4.mk
 include power/energy_v4.mk
+include flow/v5_sources.mk
+include tools/v5.mk
+include flow/release5.mk
 
 # Stream the final layout with the kit's cell and macro layouts
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/final.stamp FORCE
