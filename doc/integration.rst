@@ -261,7 +261,12 @@ budgets in ns:
 Power on sign-off's workload run at typical and 130 MHz is 41.09 mW
 (release 3.0: 36.16 mW at 115 MHz). A reference acquisition takes
 405.07 uJ (release 3.0: 429.12 uJ), and the block draws 0.98 mW
-between acquisitions with its clocks running at 130 MHz.
+between acquisitions with its clocks running at 130 MHz (release 3.0:
+1.19 mW at 115 MHz). Idle is lower, and the search (1.70 mW against
+1.84 mW) too, because release 4.0's clock trunks, the buffers above the
+clock gates that toggle on every edge, came out with 72 buffers against
+release 3.0's 122, not because of the rate; these figures belong to this
+layout (release 4.0 record, section Search and idle at 130 MHz).
 
 The clock trees are new. Balance your tree to these, from sign-off's timer
 in the functional mode:

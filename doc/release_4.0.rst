@@ -73,7 +73,14 @@ and 2.1 not started. In the same clone, ``make energy`` passed (release
 4.0's acquisition. Afterwards, alone in the same clone, ``signoff run --record`` of releases
 3.0 and 2.0 ended with ``SIGNOFF PASS`` (30 passed each), and
 ``runs/signoff.csv`` came out unchanged. Releases 1.0, 1.1 and 2.1 were not
-signed off again. The six-release sign-off stays open.
+signed off again then. The second attempt, on a clean clone of commit
+bfac16a alone on the machine, queued each configuration's sign-off as soon
+as its final layout existed, two at a time (one sign-off peaked at 15.3 to
+18.2 GB, the machine at 40.1 GB of 47 GB). It rebuilt the six final DEFs
+with their released hashes, passed every own check, and ended with
+``SIGNOFF PASS`` at all six configurations with the lock judged, the energy
+check passing (52.25%) and ``runs/signoff.csv`` unchanged, in 170.5 minutes
+(release record, section Six-release make signoff).
 
 Targets and results
 -------------------
@@ -116,6 +123,12 @@ The figures come from the recorded run on a clean clone of commit e2c3b99, whose
      - report, no bar
      - 405.07 uJ (-5.6%; search 274.00, capture 19.44, sweep 111.63 uJ, the sweep in 2.57 ms)
      - 429.12 uJ
+   * - search and idle power, typical
+     - report, no bar
+     - 1.70 and 0.98 mW: the clock trunks above the gates hold 43 core_clk
+       and 29 hclk buffers against 72 and 50, which outweighs 13% more
+       edges (``doc/power_v4_search_idle.rst``, release record)
+     - 1.84 and 1.19 mW at 115 MHz
    * - NSSS latency, from the watched sample to ``irq``
      - at most 345,000 cycles
      - 333,479 cycles (2.57 ms)

@@ -4,7 +4,10 @@ Release 4.0: sign-off at 130 MHz
 Release 4.0's layout (final DEF sha256 47e107d4f9eb3837..., commit 518863a's flow;
 `layout record <2026-12-27-release-4.0-layout.rst>`__) was signed off in the
 working tree, by a recorded run and by a release run on clean clones. The
-recorded ``make signoff`` of all six releases did not complete.
+recorded ``make signoff`` of all six releases did not complete at the first
+attempt; the second, on a clean clone of bfac16a alone on the machine,
+ended with ``SIGNOFF PASS`` at all six configurations in 170.5 minutes
+(section Six-release make signoff).
 
 Sign-off runs
 -------------
@@ -33,9 +36,7 @@ Sign-off runs
   4.0's acquisition. Afterwards, alone in the same clone, ``signoff run --record`` of releases
   3.0 and 2.0 ended with ``SIGNOFF PASS`` (30 passed each), and
   ``runs/signoff.csv`` came out unchanged. Releases 1.0, 1.1 and 2.1 were not
-  signed off again. The six-release sign-off stays
-  open. From its logs and
-  the kernel's:
+  signed off again at that point. From its logs and the kernel's:
 
   .. code-block:: text
 
@@ -209,10 +210,151 @@ typical SPEF of each layout (a report with no bar):
 
 The sweep draws 11% more power for 12% less time. The search and idle draw
 less than release 3.0's at the higher clock (1.70 against 1.84 mW, 0.98
-against 1.19 mW). The cause was not traced. The same clone's ``make energy``
-gave release 3.0's saving as recorded (52.25%). The samples arrived 67 or 68
-core cycles apart in the 130 MHz runs (1.92 Msps), against 59 or 60 at
-115 MHz.
+against 1.19 mW). The same clone's ``make energy`` gave release 3.0's saving
+as recorded (52.25%). The samples arrived 67 or 68 core cycles apart in the
+130 MHz runs (1.92 Msps), against 59 or 60 at 115 MHz.
+
+Six-release make signoff
+------------------------
+
+One sign-off measured first. ``signoff run signoff/baltrum_acq_v4.toml``
+ran on release 4.0's final layout in the six-release run's build (clean
+clone of c84e41a, final DEF 47e107d4...), from a clone of 4d0e311, while
+only analysis scripts ran beside it, with ``scripts/mem_peak.sh`` summing
+the resident memory of the run and every process below it every 5 s. It
+took 2,626 s (43.8 minutes). The lock check failed there only because that
+clone predates release 5.0's limits file in the lock; the other 30 checks
+passed. Checks run side by side, and each ends at (seconds from the start):
+
+.. code-block:: text
+
+   design 2, size 20, bench 40, placement 52, structure 66, faults 86 (after the rest),
+   antenna 93, grid 130, parasitics 174, electrical 177, equiv 179, slack 189,
+   corners 197, macros 240, coverage 293, clocks 318, exceptions 320, sdc 320,
+   constrained 324, crossings 793, routing 795, gatesim 823, mutants 830,
+   power 836, ir 956, lvs 1,175, rtl 1,237, drc 2,523
+   process_tree_peak_mb 15722 at 882 s (power, ir, lvs, gatesim and mutants running)
+   during drc alone: about 9,100 MB, one core (the kit's extra rules)
+
+DRC is the long pole: from 1,237 s to 2,523 s the run holds one core and
+about 9 GB. The peak, 15.7 GB, falls while the timing, power, IR, LVS and
+simulation checks overlap. Two runs side by side can take 31.4 GB at their
+peaks together, which leaves 15 GB of the machine's 47 GB to the build and
+the phase power simulations; three would take 47 GB and leave nothing.
+``SIGNOFF_JOBS`` stays 2.
+
+The first attempt lost its time to the order of the work: the build and
+every own check of all six releases ran first (about 100 minutes), and only
+then did the six sign-offs start, two at a time, in three rounds of 45 to
+60 minutes. ``make signoff`` now queues each configuration's sign-off as
+soon as its final layout exists (``scripts/signoff_queue.sh``): release 1.0
+after its route, release 1.1 after its ECO, and so on, so that the four
+earlier releases are signed off while releases 3.0 and 4.0 are laid out and
+checked. Each queued run logs when it was queued, started and ended, and
+its peak memory, in ``build/signoff_logs``; the target fails when any run
+fails, when a run's memory was not measured, or when the queue has not
+drained in six hours.
+
+The second attempt: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit bfac16a, alone on the machine (no other sign-off, CI, layout
+or simulation beside it; only documents were written), from 09:58 to
+12:49 UTC: 10,229 s, 170.5 minutes, exit 0. It rebuilt all six final DEFs
+with their released hashes (c5f438eb..., ec991f0c..., 45f59147...,
+6fc01c27..., fc3d1762..., 47e107d4...), passed every own check on the six
+layouts (the build and checks ended at 11:18, 80 minutes in), and every
+sign-off ended with ``SIGNOFF PASS`` with the lock judged:
+
+.. code-block:: text
+
+   baltrum_acq: SIGNOFF PASS baltrum_acq: 30 passed; not applicable: frozen, rebuilt, levels, record
+   baltrum_acq: exit 0, waited 0 s, ran 2973 s, peak 16172 MB
+   baltrum_acq_eco1: SIGNOFF PASS baltrum_acq_eco1: 31 passed; not applicable: rebuilt, levels, record
+   baltrum_acq_eco1: exit 0, waited 0 s, ran 3152 s, peak 17356 MB
+   baltrum_acq_v2: SIGNOFF PASS baltrum_acq_v2: 30 passed; not applicable: frozen, rebuilt, levels, record
+   baltrum_acq_v2: exit 0, waited 5974 s, ran 2791 s, peak 15528 MB
+   baltrum_acq_eco2: SIGNOFF PASS baltrum_acq_eco2: 31 passed; not applicable: rebuilt, levels, record
+   baltrum_acq_eco2: exit 0, waited 2777 s, ran 3508 s, peak 18213 MB
+   baltrum_acq_v3: SIGNOFF PASS baltrum_acq_v3: 30 passed; not applicable: frozen, rebuilt, levels, record
+   baltrum_acq_v3: exit 0, waited 705 s, ran 3373 s, peak 15975 MB
+   baltrum_acq_v4: SIGNOFF PASS baltrum_acq_v4: 30 passed; not applicable: frozen, rebuilt, levels, record
+   baltrum_acq_v4: exit 0, waited 3152 s, ran 2851 s, peak 15315 MB
+   energy_check: acquisition 898.754 uJ to 429.121 uJ, saving 52.25 % (target 10.0 %)
+   energy-check-fails: failed as it must (exit 1)
+   acquisition energy of 4.0 against 3.0: -5.60 %
+   diff -q build/power/v4/search_idle.rst doc/power_v4_search_idle.rst   (no difference)
+
+``record`` is not applicable in a recording run; every configuration wrote
+its rows, and ``runs/signoff.csv`` came out byte for byte as committed
+(``git status`` clean in the clone), so no row changed. The queue ran
+releases 1.0 and 1.1 from 10:02 while the rest was built, then release 3.0
+(queued at 10:40) and release 2.1, then releases 2.0 and 4.0 from 11:48;
+the slots are not first come, first served, since each waiting run polls
+every 15 s. The runs peaked at 15.3 to 18.2 GB each, more than the measured
+15.7 GB (release 2.1's 18.2 GB came 322 s in, with the build beside it),
+and the machine's used memory peaked at 40.1 GB of 47 GB, with two
+sign-offs and the phase power simulations running. ``SIGNOFF_JOBS=2``
+therefore stays: a third run would have passed 55 GB. The wall time went
+to the build and checks (80 minutes, with releases 1.0 and 1.1 signed off
+beside it) and then two more rounds of about 50 minutes, each ending on a
+sign-off's DRC. This closes the six-release sign-off.
+
+Search and idle at 130 MHz
+--------------------------
+
+The drop was traced afterwards (commit c2a45cf) on the phase power runs of
+that clone (clean clone of c84e41a, final DEFs fc3d1762... and 47e107d4...),
+with no run redone. ``make power-compare-v4`` writes
+``doc/power_v4_search_idle.rst``: both layouts' search and idle by kind,
+class and unit, the clock edges in the window and at each register group and
+macro clock pin, each macro's accesses, and the clock tree split into the
+trunk of each clock (``scripts/clock_trunk.tcl``: the buffers from the port
+down to the clock gates, the ungated registers and the macros, which toggle
+on every edge whatever the enables) and the buffers behind each clock gate.
+
+The runs take what the specification and the power README state: a 1.05 ms
+window from 500 us (search) and from 20 us (idle), core_clk at 7.692 ns
+(136,505 edges in the window against 120,745, 13.05% more), hclk at
+20.834 ns (50,399 edges in both), 2,015 samples against 2,016 in the search
+window, and sign-off's typical SPEF of release 4.0's layout. Macro accesses
+are equal (bank 0 252 reads and 252 writes, the delay line 2,520 and 504 in
+the search window; none in idle), and so are the macro clock edges.
+
+.. code-block:: text
+
+     idle, mW                     3.0      4.0   change
+     total                      1.190    0.975   -0.216
+     clock network              0.994    0.772   -0.222
+       core_clk trunk           0.701    0.610   -0.091   72 buffers -> 43
+       hclk trunk               0.265    0.132   -0.133   50 buffers -> 29
+       gated branches           0.001    0.001    0.000   none toggled
+       clock gates              0.030    0.034   +0.003
+     registers                  0.184    0.189   +0.005
+     search, mW
+     total                      1.836    1.699   -0.137
+     clock network              1.175    1.021   -0.154
+       trunks                   0.966    0.742   -0.224
+       gated branches           0.175    0.241   +0.066   282 toggling buffers -> 258
+     registers                  0.561    0.577   +0.017
+
+The whole drop is the trunks. Both trees were built by the same stage with
+the same settings, and the trunks serve the same sinks: 15 clock gates and 8
+ungated registers on core_clk, 6 clock gates and 68 ungated registers on
+hclk. Release 4.0's builder laid them with 43 and 29 buffers and 8.49 and
+3.98 mm of wire, where release 3.0's took 72 and 50 buffers and 9.46 and
+4.88 mm. Most of release 3.0's extra buffers stand in levels 3 to 12 of the
+core_clk trunk and levels 3 to 6 of the hclk trunk, which balance the
+ungated sinks against the gated branches, and release 4.0's gated branches
+reach their registers sooner: mean register arrival at slow 2.197 ns
+against 2.440 ns on core_clk, 0.962 ns against 1.115 ns on hclk (clock
+reports). Per edge the core_clk trunk takes 4.69 pJ against 6.10 pJ, so
+13% more edges still cost 0.091 mW less; the hclk trunk, at the same rate in
+both, takes half. Everything behind the gates rises with the rate as
+expected (registers +3% in idle and search, the sequencer's branch +0.079 mW
+in the search). The runs hold no error. Why the builder reached shorter
+gated branches on release 4.0's placement was not traced further: it is a
+result of the layout, not of the clock rate, and a later layout of either
+release may land elsewhere. The integration notes give the idle figure as
+release 4.0's layout's, with this cause.
 
 Own checks on release 4.0's layout
 ----------------------------------

@@ -388,3 +388,12 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 
      - 
      - 
+   * - :doc:`2026-12-27-release-4.0` (pass)
+     - bfac16a
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--record``, alone: SIGNOFF PASS for all six releases, energy PASS, signoff.csv unchanged; 170.5 min, peak 40.1 GB
+     - +0.206 (release 4.0, sign-off)
+     - 0
+     - +0.088 (release 4.0, sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 892,048 (release 4.0, sign-off)

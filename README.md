@@ -69,13 +69,15 @@ them are done, each with its release's bars. Release 4.0 is signed off: the
 recorded run on a clean clone of e2c3b99 ended with SIGNOFF PASS, and the
 release run on a fresh clone of f18497b ended with SIGNOFF PASS, release
 true. The recorded `make signoff` of all six releases on a clean clone of
-c84e41a rebuilt all six final DEFs and passed every own check on them, but
-its sign-off phase did not complete: the machine ran out of memory with a
-release run and CI beside it, the kernel stopped release 3.0's sign-off, and
-the run was then stopped for time. Releases 3.0 and 2.0 were signed off
-again alone in that clone (SIGNOFF PASS, rows unchanged). This item is open
-([release 4.0 record](runs/2026-12-27-release-4.0.rst)). Releases 1.0 to 3.0
-keep their earlier recorded sign-offs. `signoff/` has no pending list.
+bfac16a, alone on the machine, rebuilt the six final DEFs with their
+released hashes, passed every own check and the energy check, and ended
+with SIGNOFF PASS at all six configurations with `runs/signoff.csv`
+unchanged ([release 4.0 record](runs/2026-12-27-release-4.0.rst)). Release
+4.0's lower search and idle power at 130 MHz is traced to its clock
+trunks, 72 buffers against release 3.0's 122
+([table](doc/power_v4_search_idle.rst)). Release 5.0 (the smaller outline)
+has its locked limits, sources and a first outline for its measurement;
+no layout of it has run yet. `signoff/` has no pending list.
 
 These points are open and not covered by a sign-off check. The release
 documents give the detail (sections Open points).
@@ -120,14 +122,14 @@ and an early sign-off run. `.ci/run` installs pytest and numpy and calls it.
 | `make eco2`, `make eco2-views`, `make check-eco2-views`, `make eco2-arcs`, `make eco2-layout-checks`, `make bist-status-demo` | release 2.1 in `build/eco2/` |
 | `make v3-sources`, `make v3-route`, `make v3-views`, `make check-v3-views`, `make v3-arcs`, `make v3-layout-checks`, `make v3-xcheck`, `make bist-status-v3`, `make v3-spare-reach`, `make v3-abstract-report` | release 3.0 in `build/v3/` |
 | `make v4-sources`, `make v4-route`, `make v4-views`, `make check-v4-views`, `make v4-arcs`, `make v4-layout-checks`, `make v4-xcheck`, `make bist-status-v4`, `make v4-spare-reach`, `make v4-abstract-report`, `make v4-macro-reads`, `make v4-sync-mtbf`, `make v4-path-classes` | release 4.0 in `build/v4/`, its views, its own checks and reports |
-| `make phase-power`, `make energy`, `make energy-v4` | the phase power runs of a layout ([power/README.rst](power/README.rst)); release 3.0's energy check against release 2.0, and release 4.0's energy beside release 3.0's |
-| `make signoff` | all six releases from the RTL, their views and the project's own checks, then `signoff run` on the six configurations, two side by side (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` or `--release` are passed on), with the phase power simulations beside them and the energy check and report after |
+| `make phase-power`, `make energy`, `make energy-v4`, `make power-compare-v4` | the phase power runs of a layout ([power/README.rst](power/README.rst)); release 3.0's energy check against release 2.0, release 4.0's energy beside release 3.0's, and both releases' search and idle down to the clock tree |
+| `make signoff` | all six releases from the RTL, their views and the project's own checks, with each configuration's `signoff run` queued as soon as its layout exists, two at a time (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` or `--release` are passed on; times and peak memory in `build/signoff_logs`), the phase power simulations beside them and the energy check and reports after |
 | `make check` | the landing checks |
 
 The release documents describe every target. `build/` may be a link to a
 folder under `/var/cache`. Every stage is redone when the content of its
 inputs changes. From the floorplan to the GDS each release's flow takes
-about 3 to 8 minutes at 4 threads, and `make signoff` took 208 minutes for five releases (0ab2ad3). The six-release run did not complete (see below).
+about 3 to 8 minutes at 4 threads, and `make signoff` took 170.5 minutes for six releases on a clean clone of bfac16a, alone on the machine, with 40.1 GB of memory in use at its peak (one sign-off takes up to 18.2 GB).
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in
