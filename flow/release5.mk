@@ -37,3 +37,27 @@ $(V5_DIR)/picture.stamp: $(V5_DIR)/detail_place.stamp FORCE
 v5-place: $(V5_DIR)/detail_place.stamp $(V5_DIR)/picture.stamp
 v5-cts: $(V5_DIR)/clock_root.stamp
 v5-global-route: $(V5_DIR)/global_route.stamp
+
+# Endpoints of a stage at the slow corner in func under V5_CLASS_SLACK_MAX of setup slack, one row each, grouped by
+# unit and path class (scripts/path_classes.tcl): after the tree with global-route parasitics for the measurement
+V5_CLASS_STAGE ?= clock_root
+V5_CLASS_DIR = $(V5_DIR)/classes
+V5_CLASS_PARASITICS ?= global_route
+V5_CLASS_SLACK_MAX ?= 1.0
+.PHONY: v5-path-classes
+v5-path-classes:
+	mkdir -p $(V5_CLASS_DIR)
+	$(V5_ENV) STAGE_DIR=$(V5_DIR) STAGE_INPUT_ODB=$(V5_DIR)/$(V5_CLASS_STAGE).odb LIB_CORNERS=slow \
+	  CLASS_PARASITICS=$(V5_CLASS_PARASITICS) CLASS_SLACK_MAX=$(V5_CLASS_SLACK_MAX) CLASS_TABLE=$(V5_CLASS_DIR)/$(V5_CLASS_STAGE).tsv \
+	  $(call pnr_stage,scripts/path_classes.tcl,$(V5_CLASS_DIR)/$(V5_CLASS_STAGE).log) > /dev/null
+	$(PYTHON) scripts/path_classes.py $(V5_CLASS_DIR)/$(V5_CLASS_STAGE).tsv --output $(V5_CLASS_DIR)/$(V5_CLASS_STAGE).txt
+
+# Wire demand by region, channel crossings and the vertical tracks under each TopMetal1 strap, from global routing's
+# guides (scripts/region_demand.tcl); V5_REGION_STAGE names a database that holds the guides, such as the one that
+# global routing saves when it stops on overflow
+V5_REGION_STAGE ?= global_route_congested
+.PHONY: v5-region-demand
+v5-region-demand:
+	$(V5_ENV) REGION_ODB=$(V5_DIR)/$(V5_REGION_STAGE).odb REGION_OUT=$(V5_DIR)/region_demand.txt REGION_PAIR_GAP=10 \
+	  $(call pnr_stage,scripts/region_demand.tcl,$(V5_DIR)/region_demand.log) > /dev/null
+	tail -1 $(V5_DIR)/region_demand.log

@@ -35,6 +35,11 @@ proc pin_xy {pin} {
     return [list [$box xCenter] [$box yCenter]]
   }
   set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  if {$db_inst eq "NULL"} {
+    # a name that the timer escapes differently from the database: no place, counted in the summary
+    incr ::unplaced
+    return {}
+  }
   set iterm [$db_inst findITerm [get_property $pin lib_pin_name]]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -62,6 +67,7 @@ proc unit_name {name} {
 set table [open $::env(CLASS_TABLE) w]
 puts $table [join {endpoint startpoint unit class slack depth wire_um launch_ns capture_ns skew_ns ocv_ns data_ns crpr_ns} \t]
 set count 0
+set unplaced 0
 foreach end [find_timing_paths -path_delay max -slack_max $::env(CLASS_SLACK_MAX) -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
   set slack [get_property $end slack]
   set endpoint [get_full_name [get_property $end endpoint]]
@@ -126,4 +132,4 @@ foreach end [find_timing_paths -path_delay max -slack_max $::env(CLASS_SLACK_MAX
   incr count
 }
 close $table
-puts "path classes: $count endpoints under $::env(CLASS_SLACK_MAX) ns of setup slack at func_slow, worst [format %.3f [worst_slack -max]] ns"
+puts "path classes: $count endpoints under $::env(CLASS_SLACK_MAX) ns of setup slack at func_slow, worst [format %.3f [worst_slack -max]] ns, $unplaced path pins without a place (left out of wire_um)"
