@@ -57,6 +57,7 @@ revision, and release 2.1 where release 2.0's base layers are made.
 | [2.1](doc/release_2.1.rst) | release 2.0 with ECO 2 in metal only, for parts whose base layers are made | 4b7658d (recorded run bc3f5e0) | signed off | [release 2.1](runs/2026-12-26-release-2.1.rst) | `make eco2-views` (`build/eco2/views/`), abstract as release 2.0's |
 | [3.0](doc/release_3.0.rst) | release 2.1's function at 16% less power on new base layers | 1b0f14c (recorded run 17d2d0d) | signed off | [release 3.0](runs/2026-12-26-release-3.0.rst) | `make v3-views` (`build/v3/views/`), as a whole |
 | [4.0](doc/release_4.0.rst) | release 3.0 at 130 MHz on new base layers | f18497b (recorded run e2c3b99) | signed off, current | [release 4.0](runs/2026-12-27-release-4.0.rst) | `make v4-views` (`build/v4/views/`), as a whole |
+| 5.0 | release 3.0 in a die at least 15% smaller | - | open: first measurement only | [measurement](runs/2026-12-27-release-5.0-measure.rst) | none yet |
 
 ## What is closed and what is open
 
@@ -75,9 +76,12 @@ with SIGNOFF PASS at all six configurations with `runs/signoff.csv`
 unchanged ([release 4.0 record](runs/2026-12-27-release-4.0.rst)). Release
 4.0's lower search and idle power at 130 MHz is traced to its clock
 trunks, 72 buffers against release 3.0's 122
-([table](doc/power_v4_search_idle.rst)). Release 5.0 (the smaller outline)
-has its locked limits, sources and a first outline for its measurement;
-no layout of it has run yet. `signoff/` has no pending list.
+([table](doc/power_v4_search_idle.rst)). Release 5.0 is open: its limits, sources and
+bench pass lock, design and bench, and a first outline of 3,070,219 um2 was
+placed and globally routed (overflow under the RE macros' gap, front-end
+inputs 0.98 ns short after the tree). Its floorplan derivation, layout,
+sign-off, views, CI steps and the seven-release `make signoff` are not
+done. `signoff/` has no pending list.
 
 These points are open and not covered by a sign-off check. The release
 documents give the detail (sections Open points).
