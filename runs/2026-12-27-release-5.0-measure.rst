@@ -135,9 +135,21 @@ the input registers of u_frontend through 11 cells, 0.98 ns short. The wire
 figure leaves out one path pin in each of these rows, which the script could
 not place (82 in all); the script now counts such pins instead of stopping.
 The bin update keeps +1.143 ns over 2,510 um of wire (release 3.0's final
-layout: +1.953 ns). Why the front-end input class misses here was not
-traced: it is the first item for the next step, with the placement of
-u_frontend against the ``fe_`` pins on the west edge.
+layout: +1.953 ns).
+
+The same script on release 3.0's layout at the same stage (the six-release
+run's build of bfac16a) gives a worst class of +0.514 ns (lanes), and
+``fe_valid`` reaches u_frontend's registers with +2.139 ns or more, with
+2.06 ns of logic after its 3.9 ns budget against 5.15 ns here. In both
+layouts ``fe_valid`` enters through one ``sg13g2_buf_8`` just east of the
+band. In release 3.0 that buffer drives one ``sg13g2_inv_4``; in release
+5.0 it drives an ``sg13g2_inv_1``, an ``sg13g2_a22oi_1`` and an
+``sg13g2_dlygate4sd3_1``, a hold delay cell. Release 5.0's synthesis (52,997
+cells against release 3.0's 53,280 from the same sources but the revision)
+feeds the port into a shorter gate, and with the port's early budget of 0 ns
+against about 1.3 ns of capture clock latency the hold repair adds delay
+cells that the late budget then pays for. This is the first reading; the
+next step confirms it on the path and mends it at its cause.
 
 Picture
 -------
