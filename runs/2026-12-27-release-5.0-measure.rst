@@ -147,8 +147,10 @@ band. In release 3.0 that buffer drives one ``sg13g2_inv_4``; in release
 ``sg13g2_dlygate4sd3_1``, a hold delay cell. Release 5.0's synthesis (52,997
 cells against release 3.0's 53,280 from the same sources but the revision)
 feeds the port into a shorter gate, and with the port's early budget of 0 ns
-against about 1.3 ns of capture clock latency the hold repair adds delay
-cells that the late budget then pays for. This is the first reading; the
+against about 1.3 ns of capture clock latency the tree stage's hold repair adds delay
+cells (none before the tree: after detailed placement the buffer drives an
+``sg13g2_inv_2``, an ``sg13g2_inv_1`` and the ``sg13g2_a22oi_1``), which the
+late budget then pays for. This is the first reading; the
 next step confirms it on the path and mends it at its cause.
 
 Picture
