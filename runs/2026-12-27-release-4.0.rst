@@ -298,6 +298,10 @@ to the build and checks (80 minutes, with releases 1.0 and 1.1 signed off
 beside it) and then two more rounds of about 50 minutes, each ending on a
 sign-off's DRC. This closes the six-release sign-off.
 
+CI (``.ci/run``) on clean clones with an empty HOME after these changes: 32
+steps passed in 922 s on 5d78660 (beside release 5.0's first placement) and
+in 864 s on aa65d19.
+
 Search and idle at 130 MHz
 --------------------------
 
