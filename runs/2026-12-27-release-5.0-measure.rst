@@ -153,6 +153,45 @@ cells (none before the tree: after detailed placement the buffer drives an
 late budget then pays for. This is the first reading; the
 next step confirms it on the path and mends it at its cause.
 
+Outlines at both ends of the aspect range
+-----------------------------------------
+
+Two more outlines of the target area ran the same stages the same way, each
+in a folder of its own (``make v5-global-route V5_DIR=build/v5_a17`` and
+``build/v5_a15`` with ``V5_DIE_AREA``, ``V5_CORE_AREA`` and
+``V5_CHANNEL_A/B/C`` given on the command line), then
+``make v5-region-demand`` and ``make v5-path-classes``. A first try of each
+with the channels cut to leave 15 um of rows above the column failed the
+grid as above: the rows left above u_bank0 were too few to survive the
+macro halo, so no rail on the core's north edge reached the west ring. The
+runs below leave about 20 um.
+
+.. code-block:: text
+
+   aspect (die)              1.51               1.61 (above)       1.70
+   die um                    2154.24 x 1425.06  2225.28 x 1379.70  2280.96 x 1341.90
+   die um2                   3,069,921          3,070,219          3,060,820
+   channels A/B/C um         117.2/166.3/86.9   105.8/147.4/79.4   86.9/124.7/68.0
+   global routing overflow   73 tracks, 28 gc   12 tracks, 10 gc   27 tracks, 13 gc
+     where                   gap u_re0/u_re1    gap u_re0/u_re1    gap u_re0/u_re1
+   usage, all layers         25.15%             24.45%             24.63%
+   wire length um            4,424,828          4,344,207          4,330,528
+   worst class after tree    +0.573 (lanes)     -0.980 (fe_valid)  +0.648
+   channel B Metal5 nets     215 of 395         207 of 350         206 of 296
+   channel A Metal5 nets     153 of 278         147 of 251         142 of 206
+   channel C Metal5 nets      79 of 206          89 of 188          83 of 161
+   north strip Metal3         87.0%              78.4%              75.0%
+   lanes Metal3               74.5%              71.7%              70.9%
+
+In all three the overflow lies only at the south mouth of the 30 um gap
+between u_re0 and u_re1, where the router gives 8 to 18 vertical tracks a
+gcell against usage up to 5 over. The channels' demand hardly changes with
+their height (206 to 215 nets on Metal5 in channel B), so at 1.70 the
+channels still keep 30% of their Metal5 tracks free. The front-end input
+miss of the 1.61 outline does not come back in the other two (no
+``fe_valid`` class under +0.6 ns), so it belongs to that placement's tree
+stage, not to the outline's size.
+
 Picture
 -------
 
@@ -170,7 +209,7 @@ Not yet measured
   congestion map picture.
 - The router's vertical capacity under every strap pair (given only where
   it reported congestion).
-- A second outline toward 1.5:1 or 1.7:1; the measured channel demand says
-  how far the channels can be cut, and the specification's derivation of
-  the outline, channel heights, band, macro places, blocked rows, grid,
-  density, spare grid and pins is still to be written.
+- The specification's derivation of the outline, channel heights, band,
+  macro places, blocked rows, grid, density, spare grid and pins from these
+  figures is still to be written, with the fix for the gap between the RE
+  macros and the grid that joins both sides of the west ring on purpose.
