@@ -399,10 +399,10 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 892,048 (release 4.0, sign-off)
    * - :doc:`2026-12-27-release-5.0-measure` (measure)
      - 64c1c6d
-     - first outline (3,070,219 um2, 1.613:1): through global routing, which stopped on overflow under the RE macros' gap
+     - outlines at 1.51, 1.61 and 1.70 (at most 3,070,219 um2): through global routing, which stopped on overflow at the gap between the RE macros in each
      - -0.980 after the tree (global-route parasitics; fe_valid inputs)
      - 
      - 
-     - 12 tracks in 10 gcells
+     - 12 tracks in 10 gcells (1.61; 73 at 1.51, 27 at 1.70)
      - 
      - 851,083 (placement, with spares)
