@@ -192,6 +192,21 @@ miss of the 1.61 outline does not come back in the other two (no
 ``fe_valid`` class under +0.6 ns), so it belongs to that placement's tree
 stage, not to the outline's size.
 
+One trial at global routing
+---------------------------
+
+To tell the gap's width from the supply shapes in it, the 1.61 outline ran
+again with ``RE_GAP=60`` on the command line (u_re0 30 um further west, so
+the gap between the RE macros is 60 um; ``make v5-global-route
+V5_DIR=build/v5_gap60 RE_GAP=60``). Global routing then ended with no
+overflow (tightest area 100% of what detailed routing can fill, at x 893 um,
+y 706 um, east of the band; 0.0% of the die over 100%), 4,349,787 um of
+wire, and the stage's repair left func slow at +0.906 ns of setup slack and
++0.219 ns of hold (+0.918 ns worst class after the tree on this placement).
+The gap's width is the cause at this outline; whether the shapes in the gap
+also count is left to the grid's derivation. This trial decides no setting:
+the specification derives the RE macros' places with the rest.
+
 Picture
 -------
 
