@@ -10,7 +10,8 @@ V5_NETLIST ?= $(V5_SYNTH_NETLIST)
 # and north): a core of 4,552 sites by 353 rows, 2,184.96 x 1,334.34 um, and a die of 2,225.28 x 1,379.70 um
 # (3,070,219 um2, 1.613:1). The row count is odd because the grid joins the west ring's VDD only through the stack
 # of the rail on the core's north edge (grid.tcl keeps no stack west of the column inside the core), and with an
-# even count that rail is VSS and the ring's VDD side is cut off (PSM-0069 at 354 rows). The column of five banks
+# even count that rail is VSS and the ring's VDD side is cut off (PSM-0069 at 354 rows); the rail also needs rows
+# above u_bank0 that survive the macro halo, so the channels leave about 15 um or more of rows above the column. The column of five banks
 # and two facing-pair gaps is 964.26 um, so release 3.0's channels of 140, 200 and 110 um are cut in proportion to
 # 106, 151 and 83 um, which leaves about 15 um of rows above and below the column, as release 3.0 has 30.
 # The specification's section Release 5.0 derives the released outline from this measurement.

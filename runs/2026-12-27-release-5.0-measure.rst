@@ -44,8 +44,10 @@ Two outlines came before this one, and both stopped at the grid:
   3.0's core has 389 rows, an odd number, so that rail is VDD; at 354 rows
   it is VSS. Release 3.0 connects its west ring's VDD side through that one
   stack alone (5 vias at y 1,492.5 to 1,493.0 um). An odd row count mends
-  the outline; the grid derived for release 5.0 has to join both ring sides
-  on purpose.
+  the outline only while the rows above u_bank0 survive the macro halo, so
+  that the north-edge rail reaches the ring (see the outlines at both ends
+  of the aspect range below); the grid derived for release 5.0 has to join
+  both ring sides on purpose.
 
 Global routing
 --------------
