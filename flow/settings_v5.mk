@@ -11,7 +11,7 @@ V5_NETLIST ?= $(V5_SYNTH_NETLIST)
 # (3,070,219 um2, 1.613:1). The row count is odd because the grid joins the west ring's VDD only through the stack
 # of the rail on the core's north edge (grid.tcl keeps no stack west of the column inside the core), and with an
 # even count that rail is VSS and the ring's VDD side is cut off (PSM-0069 at 354 rows); the rail also needs rows
-# above u_bank0 that survive the macro halo (15 um of rows there were too few, 18.9 um enough). The column of five
+# above u_bank0 that survive the macro halo (12.8 um of rows there were too few, 18.9 um enough). The column of five
 # banks and two facing-pair gaps is 964.26 um, so release 3.0's channels of 140, 200 and 110 um are cut in proportion
 # to 106, 151 and 83 um, which leaves 18.9 um of rows above the column and 15.1 um below, as release 3.0 has 30.
 # The specification's section Release 5.0 derives the released outline from this measurement.

@@ -163,7 +163,7 @@ in a folder of its own (``make v5-global-route V5_DIR=build/v5_a17`` and
 ``build/v5_a15`` with ``V5_DIE_AREA``, ``V5_CORE_AREA`` and
 ``V5_CHANNEL_A/B/C`` given on the command line), then
 ``make v5-region-demand`` and ``make v5-path-classes``. A first try of each
-with the channels cut to leave 15 um of rows above the column failed the
+with the channels cut to leave 13 to 15 um of rows above the column failed the
 grid as above: the rows left above u_bank0 were too few to survive the
 macro halo, so no rail on the core's north edge reached the west ring. The
 runs below leave about 20 um.
