@@ -76,6 +76,10 @@ step v4-spare-rules-fail-on-faults make check-floorplan-v4-faults
 step v4-equivalence make equivalence-placed-v4
 step v4-early-signoff signoff_step build/ci/v4_early.log run signoff/baltrum_acq_v4.toml --early build/v4/detail_place.def --out build/signoff/ci-v4-early
 
+# Release 5.0: its function; its flow steps come with its derived floorplan
+step v5-sources make v5-sources
+step v5-function signoff_step build/ci/v5_function.log run signoff/baltrum_acq_v5.toml --only lock,design,bench --out build/signoff/ci-v5-function
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
