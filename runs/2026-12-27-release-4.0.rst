@@ -300,7 +300,8 @@ sign-off's DRC. This closes the six-release sign-off.
 
 CI (``.ci/run``) on clean clones with an empty HOME after these changes: 32
 steps passed in 922 s on 5d78660 (beside release 5.0's first placement) and
-in 864 s on aa65d19.
+in 864 s on aa65d19. With release 5.0's two steps added, 34 steps passed in 843 s on
+b1bc029.
 
 Search and idle at 130 MHz
 --------------------------

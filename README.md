@@ -41,7 +41,7 @@ parasitics ([release 4.0 record](runs/2026-12-27-release-4.0.rst)).
 | routing, DRC, LVS, IR | clean; Metal1 to Metal5; 3% per rail | pass; TopMetal2 empty; 0.094% | sign-off, `make check-tm2` |
 | slices, scan | 828 registers within 5 um; every chain shifts | 828 at 0.00 um; 9 chains shift; 3 planted capture faults seen | `make v4-layout-checks` |
 | hand-off views | abstract with release 2.0's geometry; Liberty agrees with the block | geometry equal; 28 of 28 within 10 ps | `make v4-views`, `make check-v4-views` |
-| CI | about 20 minutes | 32 steps in 14.4 minutes on a clean clone of aa65d19 with an empty HOME (15.4 minutes on 5d78660 beside layout work) | `.ci/run` |
+| CI | about 20 minutes | 34 steps in 14.1 minutes on a clean clone of b1bc029 with an empty HOME | `.ci/run` |
 
 ## Releases
 
