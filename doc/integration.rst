@@ -228,9 +228,10 @@ The scan chain list, the GDS, the netlists, the Liberty views, the
 parasitics and the constraint views are new.
 
 Run core_clk at up to 130 MHz. The pass-through latency is 5 cycles, as in
-every release, and the NSSS interrupt comes 333,479 core cycles after the
-watched sample (2.57 ms at 130 MHz, against 333,477 cycles and 2.90 ms at
-115 MHz, since the interrupt crosses into hclk). The ports keep their
+every release, and the NSSS interrupt comes 333,479 core cycles (2.57 ms at
+130 MHz, against 333,477 cycles and 2.90 ms at 115 MHz, since the interrupt
+crosses into hclk) from the acceptance of the last sample of the later NSSS
+window to the hclk edge at which ``irq`` rises. The ports keep their
 budgets in ns:
 
 .. list-table::
@@ -639,6 +640,10 @@ NCO's value is the step in force during the capture, normally the one that
 ``1.92e6 / 2**24`` Hz. Do not start from the winning candidate's own coarse
 estimate, because the two candidates' estimates can lie on opposite sides of
 the wrap at +/-7.059 kHz.
+
+The NSSS is sent only in subframe 9 of even frames, and the NPSS search does
+not tell the parity. If no hypothesis stands out, capture again one frame
+later.
 
 Scan and BIST
 -------------

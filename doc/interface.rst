@@ -22,7 +22,7 @@ Ports
      - 1
      - 
      - south
-     - core clock, 115 MHz (130 MHz in release 4.0)
+     - core clock, 40 to 115 MHz (40 to 130 MHz in release 4.0)
    * - core_rst_n
      - in
      - 1
@@ -144,8 +144,7 @@ ERROR response and has no effect. Reads of write-only fields return 0, and
 writes to read-only registers are ignored with OKAY. Every transfer
 completes with no wait state except a write to CTRL. The write data of a
 transfer arrives too late in the data phase to decide ``ahb_hreadyout``, so
-every CTRL write takes at least one wait state. A write of 0 to CTRL then
-completes with OKAY.
+every CTRL write takes at least one wait state.
 
 Register map
 ~~~~~~~~~~~~
@@ -244,22 +243,28 @@ Register map
 Writable fields hold only the bits listed, and other bits read as 0. A
 field value outside its stated range (a frame offset over 19199, a bin over
 2399, a cell over 503 or a last cell below the first) is a firmware error,
-and its outcome is not specified. The result registers (0x030 to 0x05C)
-are copied from the core domain when an operation completes and hold until
-the next completion or an hclk reset. ``npss_valid`` and ``nsss_valid`` in
-STATUS say that the copy holds a result, and they are cleared by an
-accepted start of the same kind. ``nsss_phase`` crosses into hclk in Gray
+and its outcome is not specified. The result registers are copied from the
+core domain: an NPSS completion copies PEAK0 to PEAK1_MAG, and an NSSS
+completion copies BEST_0 to SCORE_3. Each group holds until the next
+completion of its kind or an hclk reset. ``npss_valid`` and ``nsss_valid``
+in STATUS say that the copy holds a result, and they are cleared by an
+accepted start of the same kind. From the read whose address phase is
+sampled at a start's OKAY edge, STATUS shows the operation busy and its
+valid bit clear. At its end, busy can read 0 up to two hclk cycles before
+the valid bit, the done bit and the results show the completion, so wait
+for the done or the valid bit. ``nsss_phase`` crosses into hclk in Gray
 code, so a read in the cycle of an abort from the DFT phase may show a phase
 between the old and the new one.
 
 Commands
 ~~~~~~~~
 
-A write to CTRL with a nonzero value is a command. The register file takes a
+A write to CTRL with any of bits [3:0] set is a command. The register file takes a
 snapshot of NCO_STEP, NPSS_CONFIG, FRAME_OFFSET, NSSS_START and CELL_RANGE,
 passes the command to the core domain and holds the data phase with
 ``ahb_hreadyout`` low until the core domain answers, which takes about five
-hclk cycles. A write of 0 completes with OKAY and does nothing. With more
+hclk cycles. A write with bits [3:0] clear completes with OKAY after its
+wait state and does nothing. With more
 than one bit set, only the highest-priority one is carried out: ABORT, then
 NPSS_START, NSSS_START and NCO_LOAD.
 
@@ -299,7 +304,9 @@ AHB-Lite stall.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is
+a register: it follows IRQ_STATUS from the hclk edge that changes it, and
+IRQ_ENABLE from the edge after the one that writes it.
 ``npss_done`` is set when an NPSS search has written its result,
 ``nsss_done`` when the sweep has written the best four, and ``core_reset``
 when the register file sees ``core_ready`` fall. Writing 1 to a bit clears
@@ -317,12 +324,15 @@ Resets at the interface
      - samples
      - core operation
    * - ``hresetn`` low
-     - every register at its reset value; a held command write is dropped
+     - every register at its reset value; a held command write is dropped,
+       though the core may already have acted on it (an NPSS_START restarts
+       the stream index and NCO phase)
      - pass-through continues; NCO step and frame offset cleared
      - cancelled, no done event
    * - first hclk cycle after ``hresetn`` rises
-     - a transfer may start and completes normally; a command waits for
-       ``core_ready``, which returns within 3 core_clk cycles
+     - a transfer may start and completes normally, but a command whose
+       address phase is sampled at the first edge gets ERROR and has no
+       effect, because ``STATUS.core_ready`` reads 0 until the second edge
      - unchanged
      - idle
    * - ``core_rst_n`` low
@@ -331,12 +341,14 @@ Resets at the interface
      - not accepted, ``dm_valid`` low
      - cancelled
    * - first core_clk cycles after ``core_rst_n`` rises
-     - ``core_ready`` rises within 3 hclk cycles of the synchronizer's
-       release; a command before that gets ERROR
+     - ``core_ready`` rises within 2 core_clk cycles and 3 hclk cycles of
+       the synchronizer's release; a command before that gets ERROR
      - accepted from the third rising edge after the release
      - idle
 
-Each reset must be held low for at least 4 hclk cycles (83.4 ns).
+Each reset must be held low for at least 4 hclk cycles (83.4 ns). For
+``hresetn`` this covers the core's three-cycle reset synchronizer over the
+core_clk range of section Ports.
 
 BIST
 ----
@@ -405,9 +417,10 @@ through a BIST, as in earlier releases.
 Release 4.0 behaves as release 3.0 at every port and register, cycle for
 cycle, with core_clk at up to 130 MHz (7.692 ns). The pass-through latency
 stays 5 cycles, and the core takes the same cycles as release 3.0. The
-NSSS interrupt, which is raised on hclk, comes 333,479 core cycles after the
-watched sample in the bench, against 333,477 at 115 MHz, which is 2.57 ms at
-130 MHz. hclk and every port budget keep their figures in ns.
+NSSS interrupt, which is raised on hclk, comes 333,479 core cycles (2.57 ms
+at 130 MHz) from the acceptance of the last sample of the later NSSS window
+to the hclk edge at which ``irq`` rises, against 333,477 at 115 MHz. hclk
+and every port budget keep their figures in ns.
 
 Read ID[15:8] before you trust STATUS[9:8]. A revision of 0x00 means that
 the bits are not implemented and read 0. On such a part a reading of 00

@@ -8,7 +8,8 @@ functional and BIST modes. hclk, the scan shift clocks and every port budget
 keep their figures in ns. No RTL changed but the revision: ID[15:8] reads
 0x03, and every result at a port and in a register is release 3.0's, cycle
 for cycle. The pass-through latency stays 5 cycles. The bench's NSSS latency,
-counted from the watched sample to ``irq``, reads 333,479 core cycles
+counted from the acceptance of the last sample of the later NSSS window to
+the hclk edge at which ``irq`` rises, reads 333,479 core cycles
 (2.57 ms) against release 3.0's 333,477, because ``irq`` is raised in the
 hclk domain after a two-stage synchronizer, which takes two core cycles more
 at 130 MHz (interface specification, section BIST result over the bus).
@@ -129,7 +130,8 @@ The figures come from the recorded run on a clean clone of commit e2c3b99, whose
        and 29 hclk buffers against 72 and 50, which outweighs 13% more
        edges (``doc/power_v4_search_idle.rst``, release record)
      - 1.84 and 1.19 mW at 115 MHz
-   * - NSSS latency, from the watched sample to ``irq``
+   * - NSSS latency, from the acceptance of the last sample of the later
+       NSSS window to the hclk edge at which ``irq`` rises
      - at most 345,000 cycles
      - 333,479 cycles (2.57 ms)
      - 333,477 cycles (2.90 ms)
