@@ -1,0 +1,35 @@
+# Release 4.1: release 4.0 with the mends in mend/, laid out anew by release 4.0's stages and settings
+# Release 4.1's RTL and bench are release 4.0's with three more patches, applied as release 4.0's changes: the mends
+# (mend/rtl.patch), the revision (mend/v41_rtl.patch, ID[15:8] = 0x04) and the bench's tests of the mends
+# (mend/tb.patch). Every target runs release 4.0's target of the same name in build/v41, so release 4.1 takes
+# release 4.0's synthesis, constraints, floorplan, pin plan, grid, stages, settings and own checks unchanged.
+
+V41_DIR = build/v41
+V41_SRC = $(V41_DIR)/src
+V41_PATCHES = mend/rtl.patch mend/v41_rtl.patch $(wildcard mend/tb.patch)
+V41_MAKE = $(MAKE) V4_DIR=$(V41_DIR) V4_SRC=$(V41_SRC) V4_CHANGES='$(V41_PATCHES)' V3_EXTRA_SDC=$(V41_BIST_SDC) \
+  V4_CAPTURE_FAULTS='$(V41_CAPTURE_FAULTS)'
+
+# Scan capture must also see a register group gate's functional enable stuck at 0, which it can since the group
+# gates take scan_en
+V41_CAPTURE_FAULTS = sorter_entry0_gate_enable --pin u_sorter.g_entry[0].u_cg_entry.u_cell/GATE --stuck 0
+
+# The BIST result's first stages are found through inverters as well as buffers, since release 4.1's netlist puts an
+# inverter pair on bist_fail's wire
+V41_BIST_SDC = constraints/v41/bist_result.sdc
+
+.PHONY: v41-sources v41-synth v41-place v41-cts v41-global-route v41-route ci-flow-v41 check-floorplan-v41-faults \
+  equivalence-placed-v41 v41-layout-checks v41-views check-v41-views v41-xcheck bist-status-v41 v41-spare-reach \
+  v41-macro-reads v41-sync-mtbf v41-path-classes v41-pin-table v41-spare-report
+
+v41-sources v41-synth v41-place v41-cts v41-global-route v41-route ci-flow-v41 check-floorplan-v41-faults \
+equivalence-placed-v41 v41-layout-checks v41-views check-v41-views v41-xcheck v41-spare-reach v41-macro-reads \
+v41-sync-mtbf v41-path-classes v41-pin-table v41-spare-report:
+	$(V41_MAKE) $(subst v41,v4,$@) V4_REACH_RELEASES=4.1=$(V41_DIR)
+
+# The bist_status runs with the random first-stage model on release 4.1's RTL, synthesized and final netlists
+bist-status-v41:
+	$(V41_MAKE) v4-sources v4-synth v4-route
+	$(MAKE) bist-status-rtl BIST_STATUS_RTL=$(V41_SRC)/rtl ID_REVISION=4 BIST_STATUS_PERIOD=7.692
+	$(MAKE) bist-status-gates NETLIST=$(V41_SRC)/synth/baltrum_acq.v ID_REVISION=4 BIST_STATUS_PERIOD=7.692
+	$(MAKE) bist-status-gates NETLIST=$(V41_DIR)/final.v ID_REVISION=4 BIST_STATUS_PERIOD=7.692
