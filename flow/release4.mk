@@ -128,7 +128,8 @@ v4-layout-checks: $(V4_DIR)/gds.stamp
 	$(MAKE) v4-exception-report
 	$(MAKE) check-tm2 LAYOUT_DIR=$(V4_DIR)
 	SCAN_SHIFT_WORK=$(CURDIR)/$(V4_DIR)/scan_shift scripts/scan_shift.sh $(V4_DIR)/final.v $(V4_DIR)/scan_chains.txt
-	SCAN_CAPTURE_WORK=$(V4_DIR)/scan_capture scripts/scan_capture_faults.sh $(V4_DIR)/final.v $(V4_DIR)/scan_chains.txt
+	SCAN_CAPTURE_WORK=$(V4_DIR)/scan_capture SCAN_CAPTURE_MORE_FAULTS='$(V4_CAPTURE_FAULTS)' \
+	  scripts/scan_capture_faults.sh $(V4_DIR)/final.v $(V4_DIR)/scan_chains.txt
 	$(MAKE) scan-capture CAPTURE_DIR=$(V4_DIR)
 	$(MAKE) check-floorplan-v4 V4_PLACED_DEF=$(V4_DIR)/final.def
 	$(MAKE) v4-pin-table

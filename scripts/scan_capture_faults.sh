@@ -21,6 +21,11 @@ faults=(
   "bin_addend_20 --net u_bins.sum_re[20] --stuck 0"
 )
 
+# add the faults of SCAN_CAPTURE_MORE_FAULTS, one a line
+while IFS= read -r fault; do
+  [ -n "$fault" ] && faults+=("$fault")
+done <<< "${SCAN_CAPTURE_MORE_FAULTS:-}"
+
 passed=0
 failed=0
 
