@@ -173,22 +173,22 @@ reason = "the BIST result levels, each into its own two-stage synchronizer on hc
 # Planted faults that the BIST run must report
 [[fault]]
 patch = "tests/cases/faults/bank_read_stuck_bit.patch"
-build = "make v3-sources"
+build = "make v5-sources"
 fails = "bench:run/test=bist"
 
 [[fault]]
 patch = "tests/cases/faults/dline_port_b_stuck_bit.patch"
-build = "make v3-sources"
+build = "make v5-sources"
 fails = "bench:run/test=bist"
 
 # Release 1.0's memory enable, without the BIST mode term, must fail the run that lowers bist_mode after a BIST
 [[fault]]
 patch = "tests/cases/faults/eco1_enable_ungated.patch"
-build = "make v3-sources"
+build = "make v5-sources"
 fails = "bench:run/test=bist_release+bist_status,sram_stuck_bit=5"
 
 # Register group gates that also open on bist_mode must fail the run that reads every register back after a BIST
 [[fault]]
-patch = "tests/cases/faults/v3_group_gate_bist.patch"
-build = "make v3-sources"
+patch = "tests/cases/faults/v41_group_gate_bist.patch"
+build = "make v5-sources"
 fails = "bench:run/test=passthrough+bist_retain"
