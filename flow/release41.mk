@@ -8,7 +8,12 @@ V41_DIR = build/v41
 V41_SRC = $(V41_DIR)/src
 V41_PATCHES = mend/rtl.patch mend/v41_rtl.patch $(wildcard mend/tb.patch)
 V41_MAKE = $(MAKE) V4_DIR=$(V41_DIR) V4_SRC=$(V41_SRC) V4_CHANGES='$(V41_PATCHES)' V3_EXTRA_SDC=$(V41_BIST_SDC) \
-  V4_CAPTURE_FAULTS='$(V41_CAPTURE_FAULTS)'
+  V4_CAPTURE_FAULTS='$(V41_CAPTURE_FAULTS)' SCAN_FIRST_STAGE_PATTERN='$(V41_FIRST_STAGE_PATTERN)'
+
+# A synchronizer's first stage is kept off the end of a chain, where it would drive a scan output. The common
+# setting loses its closing $ to make and starts with a brace, so it matches no name. This one takes the suffix that
+# synthesis gives a register's name, and writes $ as \x24 and the end as \Z, since make expands the settings twice.
+V41_FIRST_STAGE_PATTERN = \.stage1(\[[0-9]+\])?(\x24_[A-Za-z0-9_]+)?\Z
 
 # Scan capture must also see a register group gate's functional enable stuck at 0, which it can since the group
 # gates take scan_en

@@ -76,6 +76,15 @@ step v4-spare-rules-fail-on-faults make check-floorplan-v4-faults
 step v4-equivalence make equivalence-placed-v4
 step v4-early-signoff signoff_step build/ci/v4_early.log run signoff/baltrum_acq_v4.toml --early build/v4/detail_place.def --out build/signoff/ci-v4-early
 
+# Release 4.1: release 4.0 with the mends, its function, its flow through the spares to detailed placement, and its
+# placed netlist
+step v41-sources make v41-sources
+step v41-function signoff_step build/ci/v41_function.log run signoff/baltrum_acq_v41.toml --only lock,design,bench --out build/signoff/ci-v41-function
+step v41-flow-to-detailed-placement make ci-flow-v41
+step v41-spare-rules-fail-on-faults make check-floorplan-v41-faults
+step v41-equivalence make equivalence-placed-v41
+step v41-early-signoff signoff_step build/ci/v41_early.log run signoff/baltrum_acq_v41.toml --early build/v41/detail_place.def --out build/signoff/ci-v41-early
+
 # Release 5.0: its function; its flow steps come with its derived floorplan
 step v5-sources make v5-sources
 step v5-function signoff_step build/ci/v5_function.log run signoff/baltrum_acq_v5.toml --only lock,design,bench --out build/signoff/ci-v5-function
