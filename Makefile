@@ -80,6 +80,7 @@ include flow/v4_sources.mk
 include tools/v4.mk
 include flow/release4.mk
 include flow/release41.mk
+include flow/mend_bench.mk
 include power/energy_v4.mk
 include flow/v5_sources.mk
 include tools/v5.mk

@@ -281,6 +281,69 @@ def case_peaks():
     write_words("peaks.nsss.exp.hex", model.nsss_registers(entries))
 
 
+# Case npss_restart
+RESTART_SPACINGS = 17
+RESTART_FRAME_OFFSET = 100
+
+
+def case_npss_restart():
+    print(f"npss_restart: one search for each of {RESTART_SPACINGS} first samples of the new stream")
+    frames = 1
+    gain = 5
+    step = model.nco_step_for_offset(1500.0)
+    position = 600
+    length = search_length(frames)
+
+    # Extra samples ahead of the search, one for each old-stream sample that a restart may leave before index 0
+    extra = RESTART_SPACINGS - 1
+    lead = subframe_lead(8 * (model.FILL + position) + extra, 2, 5)
+    cells = [dict(cell=211, lead=lead, first_frame=0, frequency=-2000.0, amplitude=1.0)]
+    samples = nbiot.received(length + extra, cells, 1.0, 600, 51)
+
+    registers = []
+    for first in range(RESTART_SPACINGS):
+        result, _, _, _ = run_search(samples[first:first + length], step, frames, gain, RESTART_FRAME_OFFSET)
+        registers.append(model.npss_registers(result))
+        bins = ", ".join(str(bin_index) for bin_index, _, _ in result)
+        print(f"  first sample {first:2d}: bins {bins}, PEAK0 {registers[-1][0]:08x}")
+    assert len({tuple(words) for words in registers}) == RESTART_SPACINGS, "each first sample needs its own result"
+
+    write_samples("npss_restart.in.hex", samples)
+    write_words("npss_restart.cfg.hex", [step, model.npss_config(frames, gain), RESTART_FRAME_OFFSET])
+    write_words("npss_restart.exp.hex", [word for words in registers for word in words])
+
+
+# Case done_reset
+def case_done_reset():
+    print("done_reset: two sweeps of three cells from a core reset")
+    cell = 201
+    starts = (5, 9)
+    ranges = [(200, 202), (330, 332)]
+    frequency = 2500.0
+    step = model.nco_step_for_offset(frequency)
+
+    # Put the NSSS of the middle cell of the first range in the first capture window
+    nsss_index = 8 * (model.FILL + starts[0])
+    length = 8 * (model.FILL + max(starts) + model.WINDOW + 8)
+    cells = [dict(cell=cell, lead=subframe_lead(nsss_index, 6, 9), first_frame=0, frequency=frequency, amplitude=1.0)]
+    samples = nbiot.received(length, cells, 1.0, 300, 61)
+
+    frontend = model.FrontEnd(step)
+    _, decimated = model.run_frontend(samples, frontend)
+    words = []
+    for first_cell, last_cell in ranges:
+        entries, windows = model.nsss_search(decimated, 0, starts, first_cell, last_cell)
+        show_best(f"cells {first_cell} to {last_cell}", entries)
+        assert max(windows) + model.WINDOW <= len(decimated)
+        words += model.nsss_registers(entries)
+    assert words[:8] != words[8:], "the two ranges need different results"
+    assert (words[0] & 0x1FF) == cell, "the cell with the NSSS must win its range"
+
+    write_samples("done_reset.in.hex", samples)
+    write_words("done_reset.cfg.hex", [step, model.nsss_start(*starts)] + [model.cell_range(*pair) for pair in ranges])
+    write_words("done_reset.exp.hex", words)
+
+
 def main():
     begin = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
@@ -289,6 +352,8 @@ def main():
     case_acquire()
     case_workload()
     case_peaks()
+    case_npss_restart()
+    case_done_reset()
     size = sum(path.stat().st_size for path in CASES.iterdir())
     print(f"cases: {size / 1e6:.2f} MB in {time.time() - begin:.1f} s")
     assert size < 6e6
