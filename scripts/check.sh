@@ -84,6 +84,7 @@ step v41-flow-to-detailed-placement make ci-flow-v41
 step v41-spare-rules-fail-on-faults make check-floorplan-v41-faults
 step v41-equivalence make equivalence-placed-v41
 step v41-early-signoff signoff_step build/ci/v41_early.log run signoff/baltrum_acq_v41.toml --early build/v41/detail_place.def --out build/signoff/ci-v41-early
+step v41-random-first-stage make mend-random-demo
 
 # Release 5.0: its function; its flow steps come with its derived floorplan
 step v5-sources make v5-sources

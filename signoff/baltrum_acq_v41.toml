@@ -192,3 +192,24 @@ fails = "bench:run/test=bist_release+bist_status,sram_stuck_bit=5"
 patch = "tests/cases/faults/v41_group_gate_bist.patch"
 build = "make v41-sources"
 fails = "bench:run/test=passthrough+bist_retain"
+
+# Each mend taken out again must fail the run that tests it
+[[fault]]
+patch = "tests/cases/faults/v41_npss_old_first_sample.patch"
+build = "make v41-sources"
+fails = "bench:run/test=npss+npss_restart"
+
+[[fault]]
+patch = "tests/cases/faults/v41_results_core_reset.patch"
+build = "make v41-sources"
+fails = "bench:run/test=reset_core+done_reset"
+
+[[fault]]
+patch = "tests/cases/faults/v41_handshake_core_reset.patch"
+build = "make v41-sources"
+fails = "bench:run/test=reset_core+done_reset"
+
+[[fault]]
+patch = "tests/cases/faults/v41_group_gate_capture.patch"
+build = "make v41-sources"
+fails = "bench:run/test=ahb_errors+capture_hold+command_reset"
