@@ -1,13 +1,14 @@
 # Release 5.0 sources
 # Release 5.0's RTL and bench are copies of release 3.0's patched RTL and bench with the revision patch
-# (area/v5_rtl.patch, ID[15:8] = 0x05) and release 4.1's mends (mend/rtl.patch), then each change that a measured
+# (area/v5_rtl.patch, ID[15:8] = 0x05), release 4.1's mends and their tests (mend/rtl.patch, mend/tb.patch), then
+# each change that a measured
 # path or congestion calls for, one folder a change, in name order (area/changes/NN_name/rtl.patch). The bench is
 # release 3.0's; it takes the expected revision from the define ID_REVISION, which design_v5.json and the bench
 # targets set to 5.
 
 V5_SRC ?= build/v5/src
 V5_CHANGES ?= $(sort $(wildcard area/changes/*/rtl.patch area/changes/*/tb.patch))
-V5_BASE_PATCHES = area/v5_rtl.patch mend/rtl.patch
+V5_BASE_PATCHES = area/v5_rtl.patch mend/rtl.patch mend/tb.patch
 
 .PHONY: v5-sources
 v5-sources: $(V5_SRC)/sources.stamp
