@@ -1,10 +1,9 @@
 # Release 5.0 sources
 # Release 5.0's RTL and bench are copies of release 3.0's patched RTL and bench with the revision patch
 # (area/v5_rtl.patch, ID[15:8] = 0x05), release 4.1's mends and their tests (mend/rtl.patch, mend/tb.patch), then
-# each change that a measured
-# path or congestion calls for, one folder a change, in name order (area/changes/NN_name/rtl.patch). The bench is
-# release 3.0's; it takes the expected revision from the define ID_REVISION, which design_v5.json and the bench
-# targets set to 5.
+# each change that a measured path or congestion calls for, one folder a change, in name order
+# (area/changes/NN_name/rtl.patch). The bench is release 3.0's; it takes the expected revision from the define
+# ID_REVISION, which design_v5.json and the bench targets set to 5.
 
 V5_SRC ?= build/v5/src
 V5_CHANGES ?= $(sort $(wildcard area/changes/*/rtl.patch area/changes/*/tb.patch))
