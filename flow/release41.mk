@@ -38,3 +38,32 @@ bist-status-v41:
 	$(MAKE) bist-status-rtl BIST_STATUS_RTL=$(V41_SRC)/rtl ID_REVISION=4 BIST_STATUS_PERIOD=7.692
 	$(MAKE) bist-status-gates NETLIST=$(V41_SRC)/synth/baltrum_acq.v ID_REVISION=4 BIST_STATUS_PERIOD=7.692
 	$(MAKE) bist-status-gates NETLIST=$(V41_DIR)/final.v ID_REVISION=4 BIST_STATUS_PERIOD=7.692
+
+# Every Liberty arc that moved by more than 10 ps from release 4.0's views, against the integration notes' table
+V41_ARCS = $(V41_DIR)/liberty_arcs.rst
+V41_ARCS_TITLE = Liberty arcs of release 4.1 that moved by more than 10 ps from release 4.0's
+V41_ARCS_COMMAND = $(PYTHON) scripts/liberty_arcs.py \
+  --corner slow build/v4/views/$(DESIGN)_slow.lib $(V41_DIR)/views/$(DESIGN)_slow.lib \
+  --corner fast build/v4/views/$(DESIGN)_fast.lib $(V41_DIR)/views/$(DESIGN)_fast.lib \
+  --title "$(V41_ARCS_TITLE)" --list-new-arcs
+
+.PHONY: v41-arcs v41-abstract-report v41-doc-tables
+v41-arcs:
+	$(V41_ARCS_COMMAND) --output $(V41_ARCS)
+	diff -q $(V41_ARCS) doc/liberty_arcs_v41.rst
+
+# The abstract's antenna figures against release 4.0's, pin by pin, with the cells on each port net; the committed
+# copy is doc/abstract_antenna_v41.rst
+V41_ABSTRACT_DIR = $(V41_DIR)/abstract
+v41-abstract-report:
+	mkdir -p $(V41_ABSTRACT_DIR)
+	$(PYTHON) scripts/abstract_compare.py build/v4/views/$(DESIGN).lef $(V41_DIR)/views/$(DESIGN).lef \
+	  --def-old build/v4/final.def --def-new $(V41_DIR)/final.def --old-name "release 4.0" --new-name "release 4.1" \
+	  --source "Inputs: the abstracts of make v4-views and make v41-views and the final DEFs, sha256 $$(sha256sum build/v4/final.def | cut -c1-8)... and $$(sha256sum $(V41_DIR)/final.def | cut -c1-8)...." \
+	  --rst $(V41_ABSTRACT_DIR)/abstract_antenna.rst > $(V41_ABSTRACT_DIR)/abstract_antenna.log || true
+	head -1 $(V41_ABSTRACT_DIR)/abstract_antenna.log
+	test -s $(V41_ABSTRACT_DIR)/abstract_antenna.rst
+
+v41-doc-tables:
+	$(V41_ARCS_COMMAND) --output doc/liberty_arcs_v41.rst
+	cp $(V41_ABSTRACT_DIR)/abstract_antenna.rst doc/abstract_antenna_v41.rst
