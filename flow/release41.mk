@@ -67,3 +67,14 @@ v41-abstract-report:
 v41-doc-tables:
 	$(V41_ARCS_COMMAND) --output doc/liberty_arcs_v41.rst
 	cp $(V41_ABSTRACT_DIR)/abstract_antenna.rst doc/abstract_antenna_v41.rst
+
+# Least setup slack of each port group at the slow corner, in func and in bist, for the integration notes
+.PHONY: v41-port-slack
+v41-port-slack:
+	@for mode in func bist; do \
+	  $(V4_ENV) V3_EXTRA_SDC=$(V41_BIST_SDC) STAGE_DIR=$(V41_DIR) PORT_SLACK_MODE=$$mode \
+	    PORT_SLACK_REPORT=$(V41_DIR)/port_slack_$$mode.txt \
+	    openroad -threads $(NUM_CORES) -no_splash -exit -log $(V41_DIR)/port_slack_$$mode.log scripts/port_slack.tcl \
+	    > /dev/null || exit 1; \
+	  tail -1 $(V41_DIR)/port_slack_$$mode.log; cat $(V41_DIR)/port_slack_$$mode.txt; \
+	done
