@@ -138,9 +138,10 @@ v4-layout-checks: $(V4_DIR)/gds.stamp
 # Spare reach of release 4.0 on its final layout at 130 MHz, a report with no bar. Every release in one call is timed
 # with the same constraints, so release 3.0's figures at 115 MHz come from its own target.
 V4_REACH_RELEASES ?= 4.0=$(V4_DIR)
+V4_REACH_SPARES ?= 4.0
 v4-spare-reach: $(V4_DIR)/final.stamp
 	rm -f $(V4_DIR)/reach/*.spef
-	SDC_DIR=$(V4_SDC_DIR) $(PYTHON) scripts/spare_reach.py $(addprefix --release ,$(V4_REACH_RELEASES)) --spares 4.0 \
+	SDC_DIR=$(V4_SDC_DIR) $(PYTHON) scripts/spare_reach.py $(addprefix --release ,$(V4_REACH_RELEASES)) --spares $(V4_REACH_SPARES) \
 	  --work $(V4_DIR)/reach --output $(V4_DIR)/reach/spare_reach.txt --threads $(NUM_CORES)
 
 # Exception report with release 2.1's BIST result constraint, whose crossing ends on the two first stages

@@ -30,7 +30,7 @@ V41_BIST_SDC = constraints/v41/bist_result.sdc
 v41-sources v41-synth v41-place v41-cts v41-global-route v41-route ci-flow-v41 check-floorplan-v41-faults \
 equivalence-placed-v41 v41-layout-checks v41-views check-v41-views v41-xcheck v41-spare-reach v41-macro-reads \
 v41-sync-mtbf v41-path-classes v41-pin-table v41-spare-report:
-	$(V41_MAKE) $(subst v41,v4,$@) V4_REACH_RELEASES=4.1=$(V41_DIR)
+	$(V41_MAKE) $(subst v41,v4,$@) V4_REACH_RELEASES=4.1=$(V41_DIR) V4_REACH_SPARES=4.1
 
 # The bist_status runs with the random first-stage model on release 4.1's RTL, synthesized and final netlists
 bist-status-v41:
