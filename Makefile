@@ -372,7 +372,7 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 	SCAN_SHIFT_WORK=$(CURDIR)/$(LAYOUT_DIR)/scan_shift scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 	SCAN_CAPTURE_WORK=$(LAYOUT_DIR)/scan_capture scripts/scan_capture_faults.sh $(LAYOUT_DIR)/final.v $(LAYOUT_CHAINS)
 
-# Rebuild releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 from the RTL and sign them off
+# Rebuild releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 and 4.1 from the RTL and sign them off
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. Each configuration's sign-off is queued as soon
 # as its final layout exists (scripts/signoff_queue.sh) and runs beside the rest of the build, SIGNOFF_JOBS at a time,
 # with its log, times and peak memory in build/signoff_logs. SIGNOFF_JOBS comes from a measured run: release 4.0's
@@ -382,7 +382,7 @@ layout-checks: $(LAYOUT_DIR)/gds.stamp
 # then take sign-off's parasitics, and the target fails if any step or any sign-off fails.
 SIGNOFF_JOBS ?= 2
 export SIGNOFF_JOBS SIGNOFF_FLAGS
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_v2 $(DESIGN)_eco2 $(DESIGN)_v3 $(DESIGN)_v4
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_v2 $(DESIGN)_eco2 $(DESIGN)_v3 $(DESIGN)_v4 $(DESIGN)_v41
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
@@ -435,6 +435,18 @@ signoff:
 	$(MAKE) v4-xcheck
 	$(MAKE) bist-status-v4
 	$(MAKE) v4-spare-reach
+	$(MAKE) v41-route
+	scripts/signoff_queue.sh start $(DESIGN)_v41
+	$(MAKE) v41-views
+	$(MAKE) check-v41-views
+	$(MAKE) v41-abstract-report
+	$(MAKE) v41-arcs
+	$(MAKE) v41-layout-checks
+	$(MAKE) check-floorplan-v41-faults
+	$(MAKE) v41-xcheck
+	$(MAKE) bist-status-v41
+	$(MAKE) mend-random-demo
+	$(MAKE) v41-spare-reach
 	mkdir -p build/signoff_logs
 	status=0; \
 	$(MAKE) energy-activity > build/signoff_logs/energy_activity.log 2>&1 & activity=$$!; \
