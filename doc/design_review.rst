@@ -559,3 +559,70 @@ built.
      - sign-off's ``slack`` on every macro read path of release 4.0, listed
        in the release record with the macro clock slew and the read pins'
        load
+
+Found after release 4.0
+-----------------------
+
+These faults were found at the ports of release 4.0 after its release, not
+by a review. Faults 20 to 22 are in release 1.0's RTL and so in releases 1.0
+to 4.0, and fault 23 is in releases 3.0 and 4.0. Release 4.1 mends all four
+(specification, section Release 4.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - An NPSS_START that the core takes 7 to 13 samples after a stream's
+       start (after a core reset's release, or after an NPSS_START that was
+       aborted) reports every bin one decimated sample late, because the
+       unit took the old stream's first decimated sample as m = 0.
+     - serious
+     - A restart clears a live bit that travels with each front-end
+       sample, so no decimated sample of the old stream leaves the front end
+       after it, and the unit takes the first decimated sample after its
+       start.
+     - bench run ``npss+npss_restart`` (every spacing 0 to 16 after a core
+       reset and after an ABORT, every cycle and at a random rate, against
+       the model); planted fault ``v41_npss_old_first_sample``
+   * - 21
+     - ``core_rst_n`` falling just after the core raised a completion let
+       the bus copy cleared results, mark them valid, and call a sweep's
+       completion an NPSS one.
+     - serious
+     - The results, the result kind and the answer are not cleared by a
+       core reset.
+     - bench run ``reset_core+done_reset`` (the reset at each of 20 core
+       cycles around the end of a search and of a sweep); planted faults
+       ``v41_results_core_reset`` and ``v41_handshake_core_reset``
+   * - 22
+     - A core reset alone could make a false acknowledge or completion,
+       since it cleared the toggles and ``core_ready`` at once and either
+       could cross first. A held command then ended with OKAY and no
+       effect, and a valid result was replaced by zeros.
+     - serious
+     - The toggles are cleared by the core's copy of ``hresetn`` alone, and
+       the bus keeps its view of them; the core takes up a request without
+       an answer while it is in reset.
+     - ``make mend-random-demo`` (core resets after an odd number of
+       completions and across held commands, with the random first-stage
+       model, seeds 1 to 4); bench run
+       ``ahb_errors+capture_hold+command_reset``; row 2's case is in
+       ``done_reset``
+   * - 23
+     - With ``test_mode`` as the group gates' test enable, scan capture
+       loaded every group whatever its functional enable, so a stuck-at-0
+       on a group gate's enable escaped scan test, as row 16 found for the
+       unit gates.
+     - serious
+     - The group gates' test enable is ``scan_en``, which keeps
+       ``bist_mode`` out of them (R3-2).
+     - bench run ``ahb_errors+capture_hold+command_reset``; the scan
+       capture simulation of release 4.1's final netlist sees a stuck-at-0
+       on a sorter entry gate's enable (``make v41-layout-checks``); planted
+       fault ``v41_group_gate_capture``

@@ -345,6 +345,105 @@ The abstract's antenna figures that differ from release 3.0's, written by
 The block's GDS carries no fill, as in every release, and density is not
 checked on the block. Fill the merged GDS and check density at the top.
 
+Release 4.1
+-----------
+
+Release 4.1 is a new layout of release 4.0 with the mends of four faults
+(release 4.1 document), for the next base-layer revision. Its pins, pin
+order, outline, macro placement, supply straps, modes, clocks and port
+budgets are release 4.0's, and ID[15:8] reads 0x04. Firmware runs
+unchanged: every result and every bus cycle is release 4.0's in normal
+operation. Figures here come from the sign-off of the final DEF with sha256
+05be8ab2... (run 2026-12-27-release-4.1).
+
+Take the views from ``make v41-views`` (``build/v41/views/``) as a set. The
+abstract's outline, pins, layers and obstructions are release 2.0's, so
+your floorplan and routing stay, but run your antenna check on release
+4.1's abstract: the antenna figures of 84 pins differ from release 4.0's
+(56 of them worse for a top). The GDS, netlists, scan chain list, Liberty
+views, parasitics and constraint views are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - least slack inside (slow)
+   * - ``fe_*`` inputs
+     - 3.9 ns of input delay (core_clk)
+     - +0.929 ns (``fe_valid`` into the front end's clock gate)
+   * - ``dm_*`` outputs
+     - 3.5 ns of output delay (core_clk)
+     - +2.003 ns
+   * - AHB inputs, ``hresetn``
+     - 11.4 ns of input delay (hclk)
+     - +5.070 ns
+   * - AHB outputs, ``irq``
+     - 10.4 ns of output delay (hclk)
+     - +4.352 ns
+   * - ``bist_done``, ``bist_fail``
+     - 4.3475 ns (core_clk)
+     - +1.869 ns in bist
+   * - ``scan_en``, core chains (func and bist)
+     - 2.17375 ns (core_clk)
+     - +3.424 ns in, +3.561 ns out
+
+Power on sign-off's workload run at typical and 130 MHz is 40.17 mW
+(release 4.0: 41.09 mW): 6.61 mW of clock network against 7.45 mW, with the
+other classes within 0.15 mW of release 4.0's. No phase power run was made
+on release 4.1's layout, so its acquisition energy and its search and idle
+power are not given.
+
+The clock trees are new. Balance your tree to these, from sign-off's timer
+in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean register arrival, release 4.1 (ns)
+     - release 4.0 (ns)
+   * - core_clk
+     - slow, 1.08 V, 125 C
+     - 1.891
+     - 2.088
+   * - core_clk
+     - typical, 1.20 V, 25 C
+     - 1.195
+     - 1.307
+   * - core_clk
+     - fast, 1.32 V, -40 C
+     - 0.804
+     - 0.862
+   * - hclk
+     - slow
+     - 1.268
+     - 0.918
+   * - hclk
+     - typical
+     - 0.793
+     - 0.580
+   * - hclk
+     - fast
+     - 0.515
+     - 0.384
+
+Each synchronizer's first stage has at least 6.51 ns to resolve at the slow
+corner into core_clk and 19.48 ns into hclk (``make v41-sync-mtbf``), and
+with release 4.0's assumed time constant and window the least MTBF is
+1.9e15 years, for the core reset's synchronizer.
+
+These are the Liberty arcs that moved from release 4.0's views by more than
+10 ps. Most arcs moved, since the block was placed and routed afresh.
+
+.. include:: liberty_arcs_v41.rst
+
+The abstract's antenna figures that differ from release 4.0's, written by
+``make v41-abstract-report``:
+
+.. include:: abstract_antenna_v41.rst
+
 Pins
 ----
 

@@ -393,20 +393,24 @@ have the bits.
      - release 2.1
      - release 3.0
      - release 4.0
+     - release 4.1
    * - ID[15:8]
      - 0x00
      - 0x01
      - 0x02
      - 0x03
+     - 0x04
    * - STATUS[8] bist_done
      - reads 0
      - ``bist_done``, synchronized into hclk
+     - as release 2.1
      - as release 2.1
      - as release 2.1
    * - STATUS[9] bist_fail
      - reads 0
      - ``bist_fail``, valid while STATUS[8] reads 1, reads 0 while STATUS[8]
        reads 0
+     - as release 2.1
      - as release 2.1
      - as release 2.1
 
@@ -421,6 +425,30 @@ NSSS interrupt, which is raised on hclk, comes 333,479 core cycles (2.57 ms
 at 130 MHz) from the acceptance of the last sample of the later NSSS window
 to the hclk edge at which ``irq`` rises, against 333,477 at 115 MHz. hclk
 and every port budget keep their figures in ns.
+
+Release 4.1 behaves as release 4.0 at every port and register, cycle for
+cycle, and keeps the rules of this document in four cases that releases 1.0
+to 4.0 break:
+
+- An NPSS_START that restarts the stream 7 to 13 samples after the stream
+  began (after a core reset's release or an aborted start) gives the
+  stream's own bins, where earlier releases report every bin one decimated
+  sample late.
+- A completion that the core has raised when ``core_rst_n`` falls is
+  delivered with its own done bit and its true results, where earlier
+  releases can copy zeros and mark them valid, or call a sweep's completion
+  an NPSS one.
+- A core reset makes no acknowledge or completion of its own, so a command
+  held across it ends with ERROR and has no effect, and the results and
+  valid bits hold.
+- In scan capture (``test_mode`` 1, ``scan_en`` 0) a register behind a group
+  gate loads only when its functional enable is high (releases 3.0 and 4.0
+  load every group in capture).
+
+On a part of an earlier release, start a search no sooner than 14 samples
+(7.3 us at 1.92 Msps) after a core reset's release or an aborted start. After
+a ``core_reset`` interrupt, repeat the operation and any command that was in
+flight, since their results and answers cannot be trusted.
 
 Read ID[15:8] before you trust STATUS[9:8]. A revision of 0x00 means that
 the bits are not implemented and read 0. On such a part a reading of 00

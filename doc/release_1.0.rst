@@ -108,6 +108,11 @@ From the floorplan to the GDS the flow takes about 3 minutes at 4 threads.
 Open points
 -----------
 
+Parts of this release have the faults of the design review's rows 20 to
+22 (section Found after release 4.0), which release 4.1 mends. The
+interface specification (section BIST result over the bus) says how
+firmware keeps clear of them.
+
 After a BIST the core must be reset before a search or sweep, because
 lowering ``bist_mode`` alone leaves the memories on their BIST ports. The
 interface specification and the integration notes keep this rule for

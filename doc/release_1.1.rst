@@ -81,6 +81,11 @@ The ECO takes under a minute.
 Open points
 -----------
 
+Parts of this release have the faults of the design review's rows 20 to
+22 (section Found after release 4.0), which release 4.1 mends. The
+interface specification (section BIST result over the bus) says how
+firmware keeps clear of them.
+
 The ECO gate's second input is the BIST clock gate's test enable
 (``scan_en | bist_mode``). While the chains shift, the memories' BIST
 enable therefore follows the register, as in release 1.0. Release 2.0 has

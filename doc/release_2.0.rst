@@ -253,6 +253,11 @@ simulation and an early sign-off run.
 Open points
 -----------
 
+Parts of this release have the faults of the design review's rows 20 to
+22 (section Found after release 4.0), which release 4.1 mends. The
+interface specification (section BIST result over the bus) says how
+firmware keeps clear of them.
+
 The spare reach record gives the cause of one loss and how far the spares
 reach (`spare reach record <../runs/2026-12-26-spare-reach.rst>`__).
 Release 2.0 lost 0.32 ns against release 1.0 on one bin path, whose select

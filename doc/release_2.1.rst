@@ -152,6 +152,11 @@ lock, design and bench checks of release 2.1's configuration.
 Open points
 -----------
 
+Parts of this release have the faults of the design review's rows 20 to
+22 (section Found after release 4.0), which release 4.1 mends. The
+interface specification (section BIST result over the bus) says how
+firmware keeps clear of them.
+
 These points are not covered by a sign-off check:
 
 - The change script proves the two changed ports and the new registers'

@@ -266,7 +266,11 @@ Open points
   core-side group gates opened by ``bist_mode`` alone do not change any
   register that the bench reads.
 - The group gates' functional enables are not tested by the scan capture,
-  since ``test_mode`` holds every group gate open.
+  since ``test_mode`` holds every group gate open (design review, row 23).
+  Parts of this release also have the faults of rows 20 to 22 (section Found
+  after release 4.0), and release 4.1 mends all four. The interface
+  specification (section BIST result over the bus) says how firmware keeps
+  clear of the first three.
 - Repairs before the final timing still read the layout tool's extraction,
   which is about 0.1 ns pessimistic, so they over-repair.
 - The GDS carries no fill, and density is not checked on the block:

@@ -215,6 +215,10 @@ the mutant too, so it stays a survivor.
 Open points
 -----------
 
+- Parts of this release have the faults of the design review's rows 20 to
+  23 (section Found after release 4.0), which release 4.1 mends. The
+  interface specification (section BIST result over the bus) says how
+  firmware keeps clear of the first three.
 - The abstract is not release 2.0's or release 3.0's byte for byte. Its
   geometry is release 2.0's (checked by ``make v4-views``), and the antenna
   figures of 66 of 167 pins differ from release 3.0's
