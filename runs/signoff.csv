@@ -83,3 +83,17 @@ baltrum_acq_v4,setup_slack_ns,0.206489
 baltrum_acq_v4,synth_cells,53656
 baltrum_acq_v4,timed_endpoints,58741
 baltrum_acq_v4,wire_length_um,3.32608e+06
+baltrum_acq_v41,bench_nsss_latency_cycles,333479
+baltrum_acq_v41,cell_area_um2,895987
+baltrum_acq_v41,core_area_um2,3.44502e+06
+baltrum_acq_v41,die_area_um2,3.61241e+06
+baltrum_acq_v41,excepted_endpoints,15030
+baltrum_acq_v41,exceptions,28
+baltrum_acq_v41,hold_slack_ns,0.084755
+baltrum_acq_v41,max_delays_ns,98.9415
+baltrum_acq_v41,period_ns,7.692
+baltrum_acq_v41,power_mw,40.1679
+baltrum_acq_v41,setup_slack_ns,0.260304
+baltrum_acq_v41,synth_cells,53560
+baltrum_acq_v41,timed_endpoints,58843
+baltrum_acq_v41,wire_length_um,3.32482e+06
