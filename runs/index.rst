@@ -406,3 +406,39 @@ functional mode. Area is the standard-cell area from the run's own report.
      - 12 tracks in 10 gcells (1.61; 73 at 1.51, 27 at 1.70)
      - 
      - 851,083 (placement, with spares)
+   * - :doc:`2026-12-27-release-4.1`
+     - 52b6d7e, then fd13093
+     - release 4.0's stages on release 4.1's sources: first run stopped at the clock tree (BIST result constraint), second failed sign-off's crossing check (hclk chain ended at a first stage), third final
+     - +0.080, then +0.260 (flow's final, open extraction)
+     - 0
+     - +0.127, then +0.085 (fast)
+     - 0 at global route
+     - 0 (router)
+     - 895,987 (sign-off)
+   * - :doc:`2026-12-27-release-4.1` (pass)
+     - a2c827e
+     - clean-checkout ``signoff run signoff/baltrum_acq_v41.toml --record``: SIGNOFF PASS; 40.17 mW; rows in aa89b12
+     - +0.260 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 895,987 (sign-off)
+   * - :doc:`2026-12-27-release-4.1` (pass)
+     - 6c8d0ef
+     - clean-checkout ``signoff run signoff/baltrum_acq_v41.toml --record`` with ``cold_start``: SIGNOFF PASS, signoff.csv unchanged
+     - +0.260 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 895,987 (sign-off)
+   * - :doc:`2026-12-27-release-4.1` (pass)
+     - 6c8d0ef
+     - clean-checkout ``signoff run signoff/baltrum_acq_v41.toml --release``: SIGNOFF PASS, release true
+     - +0.260 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0 after routing
+     - 0 (sign-off DRC)
+     - 895,987 (sign-off)
